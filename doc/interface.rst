@@ -216,7 +216,7 @@ Word  Name          Reset   Fields
 3     ACTIVE1       0xFFFF  experts 16 to 31
 4     ACTIVE2       0xFFFF  experts 32 to 47
 5     ACTIVE3       0xFFFF  experts 48 to 63
-6     CONTROL       0       [0] BIST_START, [1] CLEAR_FRAME_ERR; both act once, at the apply
+6     CONTROL       0       [0] BIST_START, [1] CLEAR_FRAME_ERR; both act once, at the apply, and keep their value in the ring
 7     STATUS        0       read only, loaded on every ring edge without ``ring_shift``
 ====  ============  ======  =====================================================
 
@@ -282,16 +282,16 @@ Test
 
 ``test_mode`` and ``scan_en`` select the mode:
 
-=========  ============  ==========  ===================================
-Mode       ``test_mode``  ``scan_en``  Clocks
-=========  ============  ==========  ===================================
-func       0             0           ``core_clk``, ``ring_clk``
-shift      1             1           ``test_clk``
-capture    1             0           ``core_clk``; the ring domain runs on it too
-=========  ============  ==========  ===================================
+=========  ===============  =============  ==========================================
+Mode       ``test_mode``    ``scan_en``    Clocks
+=========  ===============  =============  ==========================================
+func       0                0              ``core_clk``, ``ring_clk``
+shift      1                1              ``test_clk``
+capture    1                0              ``core_clk``; the ring domain runs on it too
+=========  ===============  =============  ==========================================
 
 The test controller holds ``core_clk`` and ``test_clk`` low while ``scan_en``
-changes. In shift mode ``test_clk`` is divided into four phases of 100 MHz.
+changes, and every clock low while ``test_mode`` changes. In shift mode ``test_clk`` is divided into four phases of 100 MHz.
 Phase n passes test clock pulses 4j+n+3 (j = 0, 1, ...) counted from the first
 rising edge after ``test_rst_n`` rises, so phase 0 takes the third pulse first.
 Before that, and while ``test_rst_n`` is low, no phase passes a pulse. Chains
