@@ -361,8 +361,11 @@ between any two half rows.
 Pass 1 and pass 2
 ~~~~~~~~~~~~~~~~~
 
-Pass 1 of a batch starts by itself once its last half row is written and pass 1 of
-the batch before has ended. It reads one token row a cycle and ends with
+Pass 1 of a batch starts by itself once its last half row is written and pass 2
+of the batch before has started. The lists of pass 1 give the thresholds only
+when pass 2 starts, because the capacity arrives with ``cfg_pass2_start``, so
+they must be held until then. In steady traffic this costs nothing. While the
+streams are stalled, the second batch in the bank waits for its pass 1 too. It reads one token row a cycle and ends with
 ``st_pass1_done``. The top starts pass 2 with ``cfg_pass2_start`` together with the
 batch's capacity and active flags, in the order of the batches, and only after
 ``st_pass1_done`` of that batch. Pass 2 sends one ``cd_*`` word per token, token 0
