@@ -185,7 +185,9 @@ Entry bits  Field
 ==========  =====================================================
 
 Both streams follow AXI4-Stream: once ``tvalid`` is high, the beat is held until
-``tready`` is high. The two streams are independent of each other. All beats of
+``tready`` is high. The two streams are independent of each other. Each sends at most two beats
+in three cycles, which is ample: a batch's 512 combine-weight beats take 768
+cycles of the 1,100. All beats of
 batch n leave before any beat of batch n+1 on the same stream. Each stream has
 two output buffers, so the block holds up to two finished batches. When both
 are full, the next batch waits before its second pass, which then holds its
@@ -204,7 +206,7 @@ new values in.
 A rising edge with ``ring_apply`` high and ``ring_shift`` low applies words 0 to
 6: their values are sent to the core, which takes them as its configuration.
 ``ring_shift`` and ``ring_apply`` high together count as a shift alone. An apply
-takes about 30 core cycles to reach the core. Leave at least 4 ring cycles between
+reaches the core within 8 core cycles of the ring edge that takes it. Leave at least 4 ring cycles between
 two applies; an apply closer than that to the previous one may be lost.
 
 ====  ============  ======  =====================================================
