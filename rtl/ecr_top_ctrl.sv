@@ -95,6 +95,7 @@ module ecr_top_ctrl (
   logic            settle_count;
   logic            bist_done;
   logic            bist_fail;
+  logic            bist_busy;
   logic [3:0]      part_fail;
   logic            top_fail;
 
@@ -306,6 +307,8 @@ module ecr_top_ctrl (
       top_bist_start <= 1'b0;
       settle_count   <= 1'b0;
       bist_done      <= 1'b0;
+      bist_busy      <= 1'b0;
+      bist_fail      <= 1'b0;
       part_fail      <= 4'd0;
       top_fail       <= 1'b0;
     end else begin
@@ -316,6 +319,8 @@ module ecr_top_ctrl (
           if (bist_request) begin
             bist_state <= BIST_DRAIN;
             bist_done  <= 1'b0;
+            bist_busy  <= 1'b1;
+            bist_fail  <= 1'b0;
             part_fail  <= 4'd0;
             top_fail   <= 1'b0;
           end
@@ -325,7 +330,7 @@ module ecr_top_ctrl (
             bist_state     <= BIST_RUN;
             cfg_bist_start <= 4'hF;
             top_bist_start <= 1'b1;
-                end
+          end
         end
         BIST_RUN: begin
           if (top_bist_finish) begin
@@ -337,6 +342,7 @@ module ecr_top_ctrl (
             bist_state   <= BIST_SETTLE;
             part_fail    <= bist_fail_reg;
             top_fail     <= top_bist_fail;
+            bist_fail    <= (bist_fail_reg != 4'd0) || top_bist_fail;
             settle_count <= 1'b0;
           end
         end
@@ -345,6 +351,7 @@ module ecr_top_ctrl (
           if (settle_count) begin
             bist_state <= BIST_IDLE;
             bist_done  <= 1'b1;
+            bist_busy  <= 1'b0;
           end
         end
       endcase
@@ -352,14 +359,13 @@ module ecr_top_ctrl (
   end
 
   // Report status
-  // Done rises two cycles after the fail bits, so that the ring never reads
-  // done with stale fail bits through its separate synchronizers.
-  assign bist_fail = (part_fail != 4'd0) || top_fail;
-
+  // Every status bit comes straight from a register, because each one enters
+  // its own synchronizer in the ring domain. Done rises two cycles after the
+  // fail bits, so the ring never reads done with stale fail bits.
   assign status = {top_fail,
                    part_fail,
                    frame_error,
-                   (bist_state != BIST_IDLE),
+                   bist_busy,
                    bist_fail,
                    bist_done};
 
