@@ -1,0 +1,61 @@
+# Partition flow settings
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ecr_partition
+export DESIGN_NICKNAME = ecr_partition
+export FLOW_VARIANT    = base
+
+# The project's make passes both folders
+export PROJECT_ROOT
+export PART_BUILD
+PART_FLOW := $(PROJECT_ROOT)/flow/ecr_partition
+COMMON    := $(PROJECT_ROOT)/flow/common
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PART_BUILD)/synth/ecr_partition.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/ecr_partition/func.sdc
+
+# Libraries
+# RVT comes first, so taps, ties and fill are RVT; synthesis picks the others.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan
+# 154.008 by 232.2 um (2852 sites by 860 rows), with a core 1.08 um inside the
+# die, sized from the scan netlist for 62% after routing (run part-p01).
+export DIE_AREA          = 0 0 154.008 232.2
+export CORE_AREA         = 1.08 1.08 152.928 231.12
+export FOOTPRINT_TCL     = $(PART_FLOW)/pins.tcl
+export PIN_ORDER_FILE    = $(PART_BUILD)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+
+# Power grid
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW)/bus_column.tcl
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL  = $(COMMON)/scan_stitch.tcl
+export SCAN_CHAINS            = 8
+export SCAN_LISTING           = $(PART_BUILD)/scan_chains.txt
+export PRE_RESIZE_TCL         = $(COMMON)/port_ties.tcl
+export POST_RESIZE_TCL        = $(PART_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(PART_FLOW)/place_report.tcl
+
+# Routing layers
+# Signals stay on M1 to M6, and the top joins the M6 supply pins from M7.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,44 @@
+# Top power grid
+
+# Global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the strip and the edge columns
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over everything, joining the partitions' M6 pins to the mesh
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 and M9 mesh under the bumps. M8 takes at most 2 um, so each net gets a
+# strap every 10 um. On M9 a pair of 6 um straps, VSS then VDD, lies under
+# every bump column of the 50 um grid and another midway between columns; the
+# offset centres the pairs on the columns of a grid centred on the die.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 6.0 -spacing 2.0 -pitch 25.0 -offset 6.42
+
+# Vias. The M6 to M7 and M8 to M9 cut pitches keep pdngen's arrays apart
+# enough for the deck's via spacing, which its defaults break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: the top's M7 straps drop onto their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ecr_partition \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+
+# SRAMs: the strip's M5 straps cross their M4 supply pins
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

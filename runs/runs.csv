@@ -1,0 +1,28 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,notes
+part-s01,c9206e6+wt,partition,synthesis,,,,,,56073,8241.2,"first count at TOPK_UNITS=16 (planned 68,000); RTL from the working tree before its commit; 12,910 registers reported, SLVT 4.8%"
+part-p01,c9206e6+wt,partition,placement,31.7,0.0,-8.9,,,60470,9522.4,"netlist synthesized again from the working tree (56,237 cells, 12,848 registers); ideal clocks, SS; top-k loop +47.1 ps; util 59.7%; SLVT 8.8%; bus flops scattered"
+part-p02,c9206e6+wt,partition,placement,28.8,0.0,-8.0,,,60871,9540.2,"soft bus column region and RVT port buffers; top-k loop +28.8 ps; util 59.7%; SLVT 6.6%; scan_out ports found shorted, stitch fixed"
+part-p03,c9206e6+wt,partition,placement,37.6,0.0,-8.8,,,60790,9547.5,"upper SRAMs on the row grid; top-k loop +73.0 ps; util 59.7%; SLVT 7.9%; floorplan check passes"
+part-s02,b119cc8,partition,synthesis,,,,,,56497,8245.8,"committed partition RTL; 12,849 registers; SLVT 5.3%; scan netlist 9,182.5 um2; corrected planned size 56,500"
+part-p04,b119cc8,partition,placement,41.1,0.0,-8.9,2,,61193,9590.2,"first placement of the committed RTL; top-k loop +61.8 ps; util 59.9%; SLVT 8.3%; overflow = gcell edges over capacity at a trial global route; early sign-off constraints pass"
+top-s01,b119cc8+wt,top,synthesis,,,,,,31212,4757.8,"first count of the top's own cells (planned 30,000) with a provisional partition view; 9,224 registers, 8 clock gates, SLVT 8.0%; synthesis estimate meets 741 ps by 1 ps"
+top-p01,b119cc8+wt,top,placement,-396.8,-76114.4,20.5,,,42476,6375.4,"stale netlist and provisional partition outline (the flow kept 1_synth.odb); no setup repair; chains unstitched; merge and renorm spread over 460 um, repeaters in the partition channels"
+top-s02,b119cc8+wt,top,synthesis,,,,,,31973,4869.3,"top RTL of 09:57 on the partition's placed views; 9,288 registers"
+top-p02,b119cc8+wt,top,placement,22.8,0.0,20.3,,,39998,6233.4,"ideal clocks, SS, func mode; SRAMs grouped by shared bus, soft blockages in the partition channels, density 0.60, repair_timing after resize (-112.2 ps before); chains unstitched; util 81.1%; SLVT 7.4%; drop estimate 1.16% VDD, 1.38% VSS with partitions at 50 mW"
+top-p03,b119cc8+wt,top,placement,24.5,0.0,-7.4,,,39283,6118.4,"partition views of part-p04; 8 top chains of 1,128 stitched by location with a build-folder copy of the shared stitch that takes a first port of 32 (the committed hook refuses the shared script until it does); hold -7.4 ps on one scan hop at ideal clocks; util 81.3%; SLVT 10.0%; early sign-off fails constrained only on 256 gd_list_reg flops (RTL)"
+top-p04,b119cc8+wt,top,placement,-24.5,-24.5,-6.8,,,37444,5873.4,"top RTL of 10:07 (30,299 own cells, 8,740 registers); scan_en buffered at its pin; chains stitched as in top-p03; one failing end, u_ingress.sc_last[3] to u_part3/sc_last, after legalization moved a repair buffer (largest move 58 um); util 80.9%; SLVT 6.2%"
+top-p05,b119cc8+wt,top,placement,42.1,0.0,-6.8,,,37463,5785.7,"as top-p04 with a second setup repair after legalization (-24.5 ps before it); chains stitched as in top-p03; hold -6.8 ps on one scan hop at ideal clocks; util 80.9%; SLVT 11.2%"
+part-p05,b119cc8,partition,placement,30.9,0.0,-8.2,0,,60943,9559.0,"south pins ordered by interface group; top-k loop +49.7 ps; util 59.8%; SLVT 7.0%; views and early sign-off from this run"
+top-p06,b119cc8+wt,top,placement,44.9,0.0,-8.8,,,37532,5875.4,"M9 as 6 um VSS/VDD pairs at a 25 um pitch, centred under the bump columns, 6 source points a bump; chains stitched as in top-p03; drop estimate 1.08% VDD, 1.30% VSS (partitions at 50 mW, SRAMs at 2 mW); util 80.9%; SLVT 8.7%"
+top-p08,b119cc8+wt,top,placement,55.4,0.0,-8.7,,,37924,5919.8,"flow works to capture.sdc (the ring at the core period); partition views with shift_clk arcs, core_clk and the phases bounded by the shift period in every mode; func +55.4 ps, capture +55.4 ps, shift +177.8 ps, TNS 0 in all; hold -8.7 ps on one scan hop at ideal clocks; chains stitched as in top-p03; drop estimate 1.08% VDD, 1.29% VSS; util 81.0%; SLVT 6.3%"
+part-p06,b119cc8,partition,placement,30.9,0.0,-8.2,0,,60943,9559.0,"part-p05 again with the stitch that takes a first port index; placement, chains and DEF identical to part-p05; views with the arcs of both clocks"
+part-p07,b119cc8,partition,placement,32.8,0.0,17.1,0,,60955,9562.8,"scan_in ports buffered at the stitch; top-k loop +61.1 ps; util 59.8%; SLVT 7.0%; views and early sign-off from this run"
+top-p09,b119cc8+wt,top,placement,31.4,0.0,-7.0,10923,,,,"gather SRAMs on either side of the middle, facing it (trial global route of top-p08: 41,086 overflow, 218% at the two gather pin edges side by side); capture +31.4 ps, func +31.4 ps, shift +176.5 ps; overflow = tracks over capacity at a trial global route, now M6 7,766, M4 1,645, M2 1,512, hottest 117% at (251.9, 5.7); chains stitched as in top-p03"
+top-p10,b119cc8+wt,top,placement,29.8,0.0,-1.6,137,,38356,5961.4,"die 673 x 300 (strip 65.2 um) for horizontal room over the SRAM groups; capture and func +29.8 ps, shift +176.7 ps; trial global route overflow 137 (M4 86, M2 34, M6 17), hottest 105%, none of the die over 100%; drop estimate 1.30% VDD, 1.24% VSS; util 78.3%; SLVT 6.1%; chains stitched as in top-p03"
+top-p11,b119cc8+wt,top,placement,29.0,0.0,20.4,199,,38382,5961.6,"every input pin without a buffer of its own gets one after global placement, kept by dont_touch (6: scan_en and scan inputs the stitch had wired straight to flops); capture and func +29.0 ps, shift +176.7 ps, TNS 0; trial global route overflow 199, hottest 106%; drop estimate 1.30% VDD, 1.24% VSS; util 78.3%; SLVT 5.8%; chains stitched as in top-p03"
+part-p08,b119cc8,partition,placement,60.1,0.0,16.2,0,,60862,9539.2,"M5 supply straps at 2.7 um in place of 5.4 um; drop estimate p99 0.76 mV (was 2.14); top-k loop +60.1 ps; util 59.7%; SLVT 8.0%; views and early sign-off from this run"
+top-p12,b119cc8+wt,top,placement,46.4,0.0,20.5,160,,38424,5965.9,"the committed flow end to end (shared stitch with a first port of 32, 8 chains of 1,091 to 1,092); capture and func +46.4 ps, shift +177.0 ps, TNS 0 in all, ideal clocks at SS; trial global route overflow 160, hottest 105%; drop estimate 1.30% VDD, 1.24% VSS; top floorplan check passes; util 78.3%; SLVT 5.8%"
+top-p14,b119cc8+wt,top,placement,65.2,0.0,20.4,397,,38401,5978.9,"top RTL of 11:01 (30,003 own cells, 8,742 registers: BIST_FAIL and BIST_BUSY now registered); func and capture hold the phase gates at 0 in place of the phase clocks; every pin buffer kept from repair (2,038); capture and func +65.2 ps, shift +161.6 ps, TNS 0; trial global route overflow 397, hottest 108%; drop estimate 1.30% VDD, 1.24% VSS; top floorplan check passes; util 78.3%; SLVT 6.0%"
+part-p09,b119cc8,partition,placement,31.6,0.0,16.4,0,,61199,9567.4,"each constant output on a tie cell of its own (one TIELO drove 64 ports); top-k loop +42.2 ps; util 59.8%; SLVT 7.3%; views and early sign-off from this run"
+top-p07,b119cc8+wt,top,placement,-739.5,-1384436.9,-4.9,,,38678,6090.3,"void: the partition's new slow view had arcs to shift_clk, and the phases met core_clk at the partition pins with no relation, so repair chased false cross-clock paths (SLVT 24.6%); func and capture then bounded core_clk to and from the phases"
+top-p13,b119cc8+wt,top,placement,30.2,0.0,20.3,205,,38320,5961.4,"func and capture hold the phase gates at 0 in place of the phase clocks; capture and func +30.2 ps, shift +161.6 ps; 117 ingress pins had lost their buffers to repair, so top-p14 keeps every pin buffer"
