@@ -262,6 +262,10 @@ after the reset's assertion. A batch in progress is dropped. The link may then
 start a new batch with its beat 0; ``ing_ready`` rises within 8 cycles of the
 release. Beats that the source had waiting are its own to resend.
 
+An apply whose transfer is still under way when ``core_rst_n`` is released is
+completed after the reset, so the core then holds the applied words in place of
+the reset values.
+
 A ring reset alone returns the ring words to their reset values and leaves the
 core running. An apply whose transfer to the core is still under way when the
 ring reset asserts is either completed or dropped as a whole: the core holds the

@@ -10,6 +10,7 @@ module ecr_model_check;
   bit token_named [TOKENS];
   bit expert_named [EXPERTS];
   bit strict;
+  bit ran;
   int errors;
 
   function automatic string describe_combine(logic [127:0] beat);
@@ -71,6 +72,7 @@ module ecr_model_check;
 
     errors = 0;
     strict = 0;
+    ran = 0;
     cfg = RESET_CONFIG;
     for (int t = 0; t < TOKENS; t++)
       token_named[t] = 0;
@@ -109,6 +111,7 @@ module ecr_model_check;
         scores[words[1].atoi()][words[2].atoi()] = 16'(words[3].atohex());
       end else if (keyword == "run" && words.size() == 1) begin
         run_batch(scores, cfg, cw, gl);
+        ran = 1;
         $display("model: %s computed (capacity %0d, k %0d)", path, cfg.capacity, cfg.topk);
       end else if (keyword == "weights" && words.size() >= 3 && words.size() == 3 + 2 * words[2].atoi()) begin
         logic [127:0] expected;
@@ -150,7 +153,12 @@ module ecr_model_check;
     end
     $fclose(file);
 
-    // Everything not named must be residual or empty
+    if (!ran) begin
+      $display("ERROR no run line");
+      errors++;
+    end
+
+    // Require residual tokens and empty lists elsewhere
     if (strict) begin
       for (int t = 0; t < TOKENS; t++)
         if (!token_named[t] && cw[t] !== {26'd0, 9'(t), 1'b1, 92'd0}) begin

@@ -1,5 +1,7 @@
 // Expert-choice router reference model
 
+`timescale 1ns/1ps
+
 package ecr_model_pkg;
 
   localparam int TOKENS = 512;
@@ -67,7 +69,7 @@ package ecr_model_pkg;
     return 32 * (local_expert / 8) + 8 * partition + (local_expert % 8);
   endfunction
 
-  // Higher magnitude first, lower index first among equals
+  // Rank by magnitude, then by lower index
   function automatic bit ranks_before(logic [15:0] score_a, int index_a, logic [15:0] score_b, int index_b);
     if (score_a[14:0] != score_b[14:0])
       return score_a[14:0] > score_b[14:0];
@@ -115,7 +117,7 @@ package ecr_model_pkg;
       sum += aligned[i];
     end
 
-    // Equal shares when every kept score is zero
+    // Share equally when every kept score is zero
     if (sum == 0) begin
       logic [15:0] share;
       case (result.count)
@@ -133,7 +135,7 @@ package ecr_model_pkg;
       result.weight[i] = weight_from_quotient((aligned[i] * 65536) / sum);
   endfunction
 
-  // Sort candidates in place: score first, then lower expert
+  // Sort by score, then by lower expert
   function automatic void sort_candidates(ref int expert [], ref logic [15:0] score []);
     for (int i = 1; i < expert.size(); i++) begin
       for (int j = i; j > 0 && ranks_before(score[j], expert[j], score[j-1], expert[j-1]); j--) begin
@@ -181,7 +183,7 @@ package ecr_model_pkg;
     logic [15:0] forwarded_score [];
     int keep;
 
-    // Each partition forwards its best four
+    // Forward the best four of each partition
     forwarded_expert = new[0];
     forwarded_score = new[0];
     for (int n = 0; n < PARTITIONS; n++) begin

@@ -1,0 +1,171 @@
+Verification of the expert-choice router
+========================================
+
+The block is verified by one self-checking testbench, ``ecr_router_tb``, that
+drives the ports of ``ecr_router`` and compares both output streams with a
+reference model. The partitions are tested where they stand, inside the top, and
+the bench never looks inside the design. The bench and the model were written
+from the interface specification alone.
+
+Reference model
+---------------
+
+The model is the package ``ecr_model_pkg`` in ``model/``. It takes the 512 by 64
+raw scores of a batch and the raw register fields (capacity, k, active flags)
+and returns the 512 combine-weight beats and the 64 gather-list beats. It follows
+the specification step by step: clamping, each expert's ranking and selection,
+the best four candidates of each partition, the best min(k, 4) of those, slots,
+the residual flag and the integer renormalization. It has no pipeline and keeps
+no state between batches.
+
+The model is checked on its own against cases worked out by hand, which stand in
+``tests/cases/``. Each case file sets the configuration and a few scores, and
+lists the expected weights of some tokens and the expected lists of some experts.
+The keyword ``strict`` makes every other token residual and every other list
+empty.
+
+=====================  ===========================================================
+Case                   What it shows
+=====================  ===========================================================
+``one_token``          weights 4/7, 2/7 and 1/7 of one token, and zero-score ties
+``all_zero_k1``        an all-zero batch fills each expert with tokens 0 to 15, k of 0
+``all_zero_k3``        the same with k of 3 (weights ``0x3EAA``)
+``threshold_ties``     three tokens tied at a threshold, the lowest index wins
+``partition_limit``    six candidates in one partition, only four forwarded
+``special_values``     negative, -0, NaN, infinity, subnormal, and an inactive expert
+``alignment``          exponents 12 apart, a quotient below bit 7
+``capacity_zero``      capacity 0 with k of 7, everything residual
+``capacity_clamp``     capacity 31 taken as 16, k of 5 taken as 4
+=====================  ===========================================================
+
+Testbench
+---------
+
+The bench drives ingress as a valid/ready source that holds a beat until it is
+taken, reads both AXI4-Stream outputs with a ``tready`` policy that each run
+sets, and configures the block through the control ring. The ring clock runs at
+5 ns with an offset, so its edges drift against the core clock. Inputs change on
+the falling edge of their clock and outputs are sampled on the rising edge.
+
+These checks are made in every run:
+
+* Every combine-weight and gather-list beat, with ``tlast``, equals the model's
+  result for the batch, computed at the cycle in which its first beat was taken.
+* A beat that is offered and not taken stays unchanged until it is taken.
+* ``ing_ready`` is high at every beat from 1 to 1023 of a batch, so ingress pauses
+  only at batch boundaries.
+* ``act_out`` equals ``act_in`` of exactly six ``core_clk`` cycles before, from
+  the seventh cycle on, through resets too.
+* ``ing_ready``, ``cw_tvalid`` and ``gl_tvalid`` are low 1 ps after ``core_rst_n``
+  falls and at every edge while it is low, and ``ing_ready`` is high again at the
+  ninth edge after the release at the latest.
+* Every ring access reads back words 0 to 6 as last written, and STATUS is checked
+  wherever its value is known.
+* Every batch leaves both streams before the run ends.
+
+A configuration applied within 100 core cycles before a batch starts may or may
+not apply to it. For such a batch, and after a reset that meets an apply on its
+way to the core, the bench accepts the result of either configuration, provided
+that the whole batch matches one of them on both streams.
+
+Runs
+----
+
+Each run is selected by a plusarg and ends with ``BENCH PASS`` or
+``BENCH FAIL`` and the first error as its last line. Each has its own watchdog
+and prints its progress as batches are taken and checked.
+
+=========================  ====================================================================
+Run                        What it checks beyond the above
+=========================  ====================================================================
+``+test=workload``         six back-to-back softmax-like batches, ingress always valid and
+                           both streams always ready, at the core period given. Prints
+                           ``FIGURE batch_cycles N``, the longest interval between first
+                           beats after the second batch, and fails when any interval is over
+                           1,100 cycles
+``+test=random +seed=N``   six batches with a random configuration each (capacity 0, 1, 16,
+                           2 to 15 and above 16, k of 0 to 7, random inactive experts, random
+                           upper bits in the ring words), random score kinds with at least
+                           one crowded batch, ingress bubbles and random ``tready``
+``+test=special``          all-equal (0.5) followed by all-zero, sparse, special BF16 values,
+                           ties at the threshold, crowded batches (25 hot tokens, so each has
+                           dozens of candidates and exponents up to 18 apart), batches
+                           whose strong scores all lie in one partition, and an exponent
+                           sweep (two experts in two partitions per token, exponents 0 to 16
+                           apart over the whole range, so q takes every leading-one position)
+``+test=stall``            both streams stopped: exactly four batches are taken and ingress
+                           then holds at the boundary with ``ing_ready`` low. After release
+                           every beat is checked. Then each stream is stopped alone
+``+test=backpressure``     ``tready`` of each stream changes at random between 0, 10, 50, 90
+                           and 100%, with 10% ingress bubbles and a configuration change
+``+test=reset_core``       a misframed batch sets FRAME_ERR; core reset 1 ps after an edge in
+                           mid-ingress, then in mid-stream, then three times while an apply
+                           crosses to the core. The ring keeps its words, the core returns to
+                           the reset configuration, FRAME_ERR clears, and beat 0 is taken in
+                           the first cycle that ``ing_ready`` is high
+``+test=reset_ring``       ring reset in mid-shift, and six times while an apply crosses, at
+                           offsets of 0 to 41 core cycles. The ring reads its reset values
+                           from the third edge after the release, traffic is undisturbed and
+                           the core holds the old or the new configuration, never a mix
+``+test=reset_all``        core, ring and test resets together, once in mid-traffic and three
+                           times while an apply crosses (offsets of 4 to 32 core cycles)
+``+test=ring_bist``        16 continuous shifts read back every word, word 7 included, and
+                           word 7 is reloaded by an edge without shift. A change between
+                           batches applies from the next batch, and words shifted with
+                           ``ring_apply`` high are not applied. CLEAR_FRAME_ERR clears the
+                           bit. BIST_START in mid-batch: the batch is finished, the next one
+                           waits until both streams have sent every earlier batch, BIST_BUSY
+                           and then STATUS ``0x0001`` are read, traffic resumes correctly and
+                           BIST_DONE stays. A second BIST_START while idle clears it until
+                           the test ends, and a core reset clears it
+``+test=shift``            ``test_mode`` and ``scan_en`` high with ``core_clk`` and
+                           ``ring_clk`` stopped low, ``test_clk`` at 2.5 ns, 0011 on every
+                           chain, 6,000 shifts per phase with a test reset half way.
+                           ``scan_out`` must stay known. After one capture pulse the block
+                           is reset and runs a crowded batch in capture mode, with the ring
+                           on ``core_clk``, then returns to func and runs one more batch
+=========================  ====================================================================
+
+Running the bench
+-----------------
+
+You run the model cases and every run with::
+
+    tests/bench/run.sh
+
+The script builds the model check and the bench with Verilator
+(``--binary --timing``) under ``build/verif/``, runs each model case and each
+run with random initial values, prints one line for each, and ends with
+``N passed, M failed``. It exits with 1 when anything failed. The log of every
+run stands beside the binary. To repeat a run, pass the same plusargs to
+``build/verif/bench/obj/Vecr_router_tb`` and add ``+period_ns=0.7407``.
+
+The sign-off configuration lists the same runs as plusargs entries. The bench
+takes ``+period_ns`` for the core clock and uses fixed periods of 5 ns for the
+ring clock and 2.5 ns for the test clock.
+
+Choices where the specification is open
+---------------------------------------
+
+* ``ring_dout`` is taken to be word 0 itself, so word i is read after i shift
+  edges. When a readback fails and matches a one-edge lag, the error says so.
+* A reset that meets an apply on its way to the core may leave either
+  configuration in place (the reset values or the new ones for a core reset).
+* With both streams stopped, the block is expected to take exactly four batches
+  (two finished and two in the score bank).
+* STATUS bits 9 to 15 are expected to read 0.
+
+Not covered
+-----------
+
+* The chains are not stitched in the RTL, so the shift run checks only that
+  ``scan_out`` stays known. The chain contents, the inversion and the phase
+  order are checked by the project's shift simulation on the netlists.
+* A failing SRAM is not modelled, so BIST_FAIL and the unit fail bits are seen
+  only at 0.
+* The capture pulse after shift is given with no check of the captured values.
+* In the RTL, the clock muxes, the shift divider and the test reset act only in
+  shift mode and leave no trace that the ports show, so the bench cannot tell
+  whether they work.
+* The ring-to-core transfer is swept at a few offsets in each run, with random
+  jitter, not at every core cycle in one run.
