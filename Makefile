@@ -13,3 +13,34 @@ help:
 include tools/tools.mk
 include flow/ecr_partition/rules.mk
 -include flow/ecr_router/rules.mk
+
+# Unit benches and the system testbench
+.PHONY: unit bench
+unit:
+	SIM_RUN="$(SIM_RUN)" sh tests/unit/run.sh
+
+bench:
+	sh tests/bench/run.sh
+
+# Sign-off's function checks at each level: sources, bench, coverage, mutants
+SIGNOFF_CORES ?= 8
+.PHONY: function-top function-partition
+function-top:
+	signoff run signoff/ecr_router.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-top
+
+function-partition:
+	signoff run signoff/ecr_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-partition
+
+# Everything that CI runs, in order
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Shift simulation through every chain of the placed netlists, and the same
+# on deliberately broken copies, which must fail
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" sh tests/scan/run.sh
+
+scan-shift-bad:
+	SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" sh tests/scan/run.sh bad
