@@ -20,3 +20,5 @@ SIM_RUN        = $(SIM_EXE) sim
 EQUIV_EXE     ?= eqcheck
 EQUIV_RUN      = $(EQUIV_EXE) --config
 
+# Equivalence rules
+include tools/equiv.mk
