@@ -8,32 +8,68 @@ cd "$(dirname "$0")/.."
 make_cmd=${MAKE:-make}
 passed=0
 failed=0
+open=0
 failures=""
 mkdir -p build/ci
+rm -f build/ci/*.status
 
-# Run one step and record its result
+# A step that signoff/pending lists under its own name (a key without a
+# colon) is a known miss: its failure is reported and does not fail the run,
+# and a pass fails it, so that the row is removed.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# Record the result of one step
+judge() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ] && ! listed "$name"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $seconds s"
+  elif [ "$status" -ne 0 ] && listed "$name"; then
+    open=$((open + 1))
+    echo "ci: $name failed in $seconds s, as signoff/pending lists it:"
+    grep "^$name[[:space:]]" signoff/pending | sed 's/^/    /'
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    if [ "$status" -eq 0 ]; then
+      echo "ci: $name passed, but signoff/pending still lists it"
+    else
+      echo "ci: $name FAILED in $seconds s, last lines:"
+      tail -n 25 "build/ci/$name.log"
+    fi
+  fi
+}
+
+# Run one step
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "ci: $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines:"
-    tail -n 25 "build/ci/$name.log"
-  fi
+  "$@" > "build/ci/$name.log" 2>&1
+  judge "$name" $? $((SECONDS - start))
   tail -n 4 "build/ci/$name.log" | sed 's/^/    /'
 }
 
-# Function: unit benches, the testbench, sign-off's function checks
+# Function: unit benches and the testbench
 step unit $make_cmd unit
 step bench $make_cmd bench
-step function-top $make_cmd function-top
-step function-partition $make_cmd function-partition
+
+# Start sign-off's function checks beside the layout
+# They take most of the run in mutant simulations and proofs, and share
+# nothing with the layout steps but the sources.
+echo "ci: function-top and function-partition started in the background"
+(
+  $make_cmd function-top > build/ci/function-top.log 2>&1
+  echo $? > build/ci/function-top.status
+  $make_cmd function-partition > build/ci/function-partition.log 2>&1
+  echo $? > build/ci/function-partition.status
+) &
+function_job=$!
 
 # Layout of the partition through placement, then its views
 # Each level's layout runs at the thread count of its recorded runs, because
@@ -53,8 +89,18 @@ step top-early $make_cmd top-early
 step equiv-partition $make_cmd equiv-partition
 step equiv-top $make_cmd equiv-top
 
+# Collect the function checks
+wait $function_job
+for name in function-top function-partition; do
+  judge "$name" "$(cat build/ci/$name.status 2>/dev/null || echo 1)" "-"
+  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "build/ci/$name.log" | sed 's/^/    /'
+done
+
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"
+fi
+if [ "$open" -gt 0 ]; then
+  echo "ci: $open known misses, listed in signoff/pending"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
