@@ -23,7 +23,7 @@ bench:
 	sh tests/bench/run.sh
 
 # Sign-off's function checks at each level: sources, bench, coverage, mutants
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 .PHONY: function-top function-partition
 function-top:
 	signoff run signoff/ecr_router.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-top

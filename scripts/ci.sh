@@ -59,17 +59,11 @@ step() {
 step unit $make_cmd unit
 step bench $make_cmd bench
 
-# Start sign-off's function checks beside the layout
-# They take most of the run in mutant simulations and proofs, and share
-# nothing with the layout steps but the sources.
-echo "ci: function-top and function-partition started in the background"
-(
-  $make_cmd function-top > build/ci/function-top.log 2>&1
-  echo $? > build/ci/function-top.status
-  $make_cmd function-partition > build/ci/function-partition.log 2>&1
-  echo $? > build/ci/function-partition.status
-) &
-function_job=$!
+# Sign-off's function checks
+# They run alone, because the mutant proofs at the top take up to 16 GB each,
+# two at a time.
+step function-top $make_cmd function-top
+step function-partition $make_cmd function-partition
 
 # Layout of the partition through placement, then its views
 # Each level's layout runs at the thread count of its recorded runs, because
@@ -88,13 +82,6 @@ step partition-early $make_cmd partition-early
 step top-early $make_cmd top-early
 step equiv-partition $make_cmd equiv-partition
 step equiv-top $make_cmd equiv-top
-
-# Collect the function checks
-wait $function_job
-for name in function-top function-partition; do
-  judge "$name" "$(cat build/ci/$name.status 2>/dev/null || echo 1)" "-"
-  grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "build/ci/$name.log" | sed 's/^/    /'
-done
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"
