@@ -1,7 +1,7 @@
 # Equivalence of the placed netlists and the RTL
 
 # The checker refuses paths through a link, and build/ is one
-EQUIV_DIR     := $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build)/equiv
+EQUIV_DIR     ?= $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build)/equiv
 EQUIV_JOB      = python3 $(PROJECT_ROOT)/tools/equiv_job.py
 EQUIV_WALL    ?= 1200
 EQUIV_TIMEOUT  = $(shell echo $$(( $(EQUIV_WALL) + 120 )))
@@ -41,18 +41,22 @@ define EQUIV_SOLVE
 	  if [ $$status -ne $(3) ]; then echo "equiv-$(1): FAIL, exit $$status where $(3) passes"; exit 1; fi; \
 	  if [ $(3) -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' out/run.txt; then \
 	    echo "equiv-$(1): FAIL, exit 0 without a verdict of equivalence"; exit 1; fi; \
+	  if [ $(3) -eq 0 ] && ! $(EQUIV_JOB) summary --report out/report.json --label equiv-$(1) --require-compared; then \
+	    echo "equiv-$(1): FAIL, the report does not show every point compared"; exit 1; fi; \
 	  echo "equiv-$(1): PASS"
 endef
 
-# Write a copy of the netlist with one gate changed, which the check must reject
+# Write a copy of the netlist with one gate changed, which the check must reject.
+# Gates that read test_mode or scan_en are passed over, because the job holds
+# both at 0 and such a change would never show.
 # $(1) level
 define EQUIV_BAD
 	@rm -rf $(EQUIV_DIR)/$(1)_bad
 	@mkdir -p $(EQUIV_DIR)/$(1)_bad/in $(EQUIV_DIR)/$(1)_bad/out
-	@cp $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/ref.v.boxes $(EQUIV_DIR)/$(1)_bad/in/
+	@cp -r $(EQUIV_DIR)/$(1)/in/. $(EQUIV_DIR)/$(1)_bad/in/
 	@cp $(EQUIV_DIR)/$(1)/job.yaml $(EQUIV_DIR)/$(1)_bad/job.yaml
 	@$(EQUIV_JOB) mutate --netlist $(EQUIV_DIR)/$(1)/in/net.v --out $(EQUIV_DIR)/$(1)_bad/in/net.v \
-	  --cell-from AND2x2_ASAP7_75t_R --cell-to OR2x2_ASAP7_75t_R
+	  --cell-from AND2x2_ASAP7_75t_R --cell-to OR2x2_ASAP7_75t_R --avoid-port test_mode --avoid-port scan_en
 endef
 
 # Partition
@@ -69,19 +73,26 @@ equiv-bad-partition: equiv-partition-inputs
 	$(call EQUIV_BAD,partition)
 	$(call EQUIV_SOLVE,bad-partition,$(EQUIV_DIR)/partition_bad,1)
 
-# Top, with the partitions as boxes, since each is proved at its own level
+# Top, with the partitions as boxes, since each is proved at its own level.
+# The job reads the partition as a cell of its slow view, the same one that
+# synthesis saw, so that the stages and both designs name one box.
 EQUIV_TOP_LIBS   = $(filter-out $(call TOP_PART_LIB,SS),$(TOP_SLOW_LIBS))
+EQUIV_TOP_BOXES  = $(call TOP_PART_LIB,SS)
 EQUIV_TOP_RTL    = $(TOP_RTL) $(PROJECT_ROOT)/rtl/ecr_partition.sv
 EQUIV_TOP_CLOCKS := --clock core_clk --clock ring_clk --clock test_clk
 
-# Start from the three resets. The activation stages and some data registers
-# have none, so they may power up as whatever the reset leaves them.
-EQUIV_TOP_RESETS := --reset core_rst_n=0 --reset ring_rst_n=0 --reset test_rst_n=0 --reset-cycles 8 \
-  --unset-registers chosen_after_reset
+# Guide the proof by the stages of the synthesis run behind the placed netlist
+EQUIV_TOP_HINTS  = --hints in/stages --box-lib $(realpath $(EQUIV_TOP_BOXES))
 
 .PHONY: equiv-top equiv-top-inputs equiv-bad-top
 equiv-top-inputs:
-	$(call EQUIV_PREPARE,top,ecr_router,$(TOP_PLACED),$(EQUIV_TOP_RTL),$(EQUIV_TOP_LIBS),--blackbox ecr_partition,$(EQUIV_TOP_CLOCKS) $(EQUIV_TOP_RESETS))
+	@test -f $(TOP_STAGES)/hints.lec || (echo "equiv-top: no synthesis stages in $(TOP_STAGES), run make top-synth"; exit 1)
+	@test -f $(EQUIV_TOP_BOXES) || (echo "equiv-top: no partition view $(EQUIV_TOP_BOXES)"; exit 1)
+	$(call EQUIV_PREPARE,top,ecr_router,$(TOP_PLACED),$(EQUIV_TOP_RTL),$(EQUIV_TOP_LIBS),--blackbox ecr_partition,$(EQUIV_TOP_CLOCKS) $(EQUIV_TOP_HINTS))
+	@cp -r $(TOP_STAGES) $(EQUIV_DIR)/top/in/stages
+	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
+	  || echo "equiv-top: note, the placed netlist comes from another synthesis run than the stages"
+	@echo "equiv-top: hints from $(TOP_STAGES), $$(ls $(EQUIV_DIR)/top/in/stages | wc -l) files"
 
 equiv-top: equiv-top-inputs
 	$(call EQUIV_SOLVE,top,$(EQUIV_DIR)/top,0)

@@ -33,8 +33,18 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Write the inner stages as hints for the equivalence check when asked. The
+# netlist is the same with or without them. Old stages are cleared first so
+# that none from an earlier run is read beside the new ones.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  file delete -force $::env(SYNTH_STAGES)
+  set stages [list -stages $::env(SYNTH_STAGES)]
+  puts "synth: stages in $::env(SYNTH_STAGES)"
+}
+
 puts "synth: mapping"
-synthesize -effort high
+synthesize -effort high {*}$stages
 
 # Write the netlist and reports
 write_netlist $netlist
