@@ -4,6 +4,7 @@ TOP_DIR     := $(PROJECT_ROOT)/flow/ecr_router
 TOP_BUILD   := $(PROJECT_ROOT)/build/flowtop
 TOP_SYNTH   := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/ecr_router.v
+TOP_STAGES  := $(TOP_SYNTH)/stages
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/ecr_router/base
 TOP_PLACED  := $(TOP_RESULTS)/3_place.odb
 TOP_DEF     := $(TOP_BUILD)/ecr_router_placed.def
@@ -66,7 +67,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_PART_LEF) $(call TOP
 	@echo "top-synth: $(words $(TOP_RTL)) RTL files, partition view $(TOP_PART_LEF)"
 	SYNTH_TOP=ecr_router SYNTH_OUT=$@ SYNTH_REPORTS=$(TOP_SYNTH)/reports \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TOP_LEFS)" \
-	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(TOP_STAGES) \
 	NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	python3 $(PROJECT_ROOT)/flow/common/netlist_summary.py $@ $(TOP_KIT) $(call TOP_PART_LIB,SS) > $(TOP_SYNTH)/summary.txt 2>&1 \
