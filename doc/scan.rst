@@ -113,10 +113,10 @@ on any failure, a crash or a missing input.
 =======================  ==================================================================
 Variable                 Default
 =======================  ==================================================================
-``PARTITION_DATABASE``   ``build/flowpart/orfs/results/asap7/ecr_partition/base/3_place.odb``
-``TOP_DATABASE``         ``build/flowtop/orfs/results/asap7/ecr_router/base/3_place.odb``
-``PARTITION_LISTING``    ``build/flowpart/scan_chains.txt``
-``TOP_LISTING``          ``build/flowtop/scan_chains.txt``
+``PARTITION_DATABASE``   ``build/ecr_partition/orfs/results/asap7/ecr_partition/base/3_place.odb``
+``TOP_DATABASE``         ``build/ecr_router/orfs/results/asap7/ecr_router/base/3_place.odb``
+``PARTITION_LISTING``    ``build/ecr_partition/scan_chains.txt``
+``TOP_LISTING``          ``build/ecr_router/scan_chains.txt``
 ``PARTITION_NETLIST``    written from ``PARTITION_DATABASE``
 ``TOP_NETLIST``          written from ``TOP_DATABASE``
 =======================  ==================================================================

@@ -26,3 +26,4 @@ top-p14,b119cc8+wt,top,placement,65.2,0.0,20.4,397,,38401,5978.9,"top RTL of 11:
 part-p09,b119cc8,partition,placement,31.6,0.0,16.4,0,,61199,9567.4,"each constant output on a tie cell of its own (one TIELO drove 64 ports); top-k loop +42.2 ps; util 59.8%; SLVT 7.3%; views and early sign-off from this run"
 top-p07,b119cc8+wt,top,placement,-739.5,-1384436.9,-4.9,,,38678,6090.3,"void: the partition's new slow view had arcs to shift_clk, and the phases met core_clk at the partition pins with no relation, so repair chased false cross-clock paths (SLVT 24.6%); func and capture then bounded core_clk to and from the phases"
 top-p13,b119cc8+wt,top,placement,30.2,0.0,20.3,205,,38320,5961.4,"func and capture hold the phase gates at 0 in place of the phase clocks; capture and func +30.2 ps, shift +161.6 ps; 117 ingress pins had lost their buffers to repair, so top-p14 keeps every pin buffer"
+part-r01,c1a7658+wt,partition,routing,31.8,0.0,3.3,0,0,65079,9921.1,"placement of part-p09; tree from the root mux with the router's own 25 ps skew bound (dropped in part-r02), 438-446 ps at SS; SRAMs on two copies of the bank clock gate from root level 1, 51-59 ps ahead at SS, 19-25 at FF; extracted SS/TT/FF setup +31.8/+137.9/+184.7 ps, hold +4.5/+5.5/+3.3 ps; hold cells 2.53% of cell area; util 60.8%; SLVT 7.0%; sign-off slack, electrical, placement and routing pass, clocks stopped"

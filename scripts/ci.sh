@@ -80,8 +80,8 @@ step scan-shift $make_cmd scan-shift scan-shift-bad
 # Constraints and taps before routing, and equivalence of the placed netlists
 step partition-early $make_cmd partition-early
 step top-early $make_cmd top-early
-step equiv-partition $make_cmd equiv-partition
-step equiv-top $make_cmd equiv-top
+step equiv-partition $make_cmd equiv-partition equiv-bad-partition
+step equiv-top $make_cmd equiv-top equiv-bad-top
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

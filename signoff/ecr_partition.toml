@@ -2,9 +2,9 @@ include = "signoff/ecr_partition.limits.toml"
 design = "designs/ecr_partition.json"
 
 [files]
-synth = "build/flowpart/orfs/results/asap7/ecr_partition/base/1_2_yosys.v"
-def = "build/flowpart/orfs/results/asap7/ecr_partition/base/6_final.def"
-gds = "build/flowpart/orfs/results/asap7/ecr_partition/base/6_final.gds"
+synth = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/1_2_yosys.v"
+def = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.def"
+gds = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.gds"
 
 [[mode]]
 name = "func"

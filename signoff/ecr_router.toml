@@ -4,11 +4,11 @@ include = "signoff/ecr_router.limits.toml"
 design = "design.json"
 
 [vars]
-partition_views = "build/flowpart/views"
+partition_views = "build/ecr_partition/views"
 
 [files]
-synth = "build/flowtop/synth/ecr_router.v"
-def = "build/flowtop/ecr_router_placed.def"
+synth = "build/ecr_router/synth/ecr_router.v"
+def = "build/ecr_router/ecr_router_placed.def"
 
 [[mode]]
 name = "func"

@@ -59,3 +59,28 @@ export POST_DETAIL_PLACE_TCL  = $(PART_FLOW)/place_report.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Corners and margins from the clock tree on
+# Placement was closed at the slow corner alone and must not change, so the
+# make rules turn these on only for the later stages (PART_LATE=1). The fast
+# corner lets repair see hold there. The 5 ps hold margin covers what flat
+# timing at the top reads worse than the partition alone.
+ifeq ($(PART_LATE),1)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 5
+endif
+
+# Clock tree
+# Timing repair runs in the hook after the constraints are read again,
+# because the port budgets follow the built tree. The stage unsets SDC_FILE,
+# so the hook finds the constraints as PART_SDC.
+export PRE_CTS_TCL            = $(PART_FLOW)/cts_setup.tcl
+export POST_CTS_TCL           = $(PART_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export PART_SDC               = $(SDC_FILE)
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/route_setup.tcl

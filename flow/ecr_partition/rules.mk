@@ -1,7 +1,7 @@
 # Partition build rules
 
 PART_DIR     := $(PROJECT_ROOT)/flow/ecr_partition
-PART_BUILD   := $(PROJECT_ROOT)/build/flowpart
+PART_BUILD   := $(PROJECT_ROOT)/build/ecr_partition
 PART_SYNTH   := $(PART_BUILD)/synth
 PART_NETLIST := $(PART_SYNTH)/ecr_partition.v
 PART_RESULTS := $(PART_BUILD)/orfs/results/asap7/ecr_partition/base
@@ -164,3 +164,65 @@ partition-ir: $(PART_PLACED)
 	@grep 'Total power\|Worstcase IR\|Average IR' $(PART_BUILD)/reports/ir.log | tee $(PART_BUILD)/reports/ir.txt
 	@for net in VDD VSS; do python3 $(PROJECT_ROOT)/flow/common/ir_summary.py $(PART_BUILD)/reports/ir_$$net.csv 0.7 0.4; done \
 	  | tee -a $(PART_BUILD)/reports/ir.txt
+
+# Clock tree, routing and the final stage, in the stock flow after placement
+# Placement is taken as it stands, and only the later stages get both corners
+# (PART_LATE).
+PART_ROUTED := $(PART_RESULTS)/6_final.odb
+PART_LOGS   := $(PART_BUILD)/orfs/logs/asap7/ecr_partition/base
+PART_LATE_ORFS = $(PART_ORFS) -f $(PART_DIR)/route_stages.mk PART_LATE=1 \
+  -o $(PART_RESULTS)/3_place.odb -o $(PART_RESULTS)/3_place.sdc
+
+.PHONY: partition-cts partition-route partition-final
+partition-cts: partition-place
+	@echo "partition-cts: clock tree and its repair"
+	$(PART_LATE_ORFS) cts
+	@grep 'cts_repair: SRAM clocks' $(PART_LOGS)/4_1_cts.log
+
+partition-route: partition-cts
+	@echo "partition-route: global and detailed routing, fill"
+	$(PART_LATE_ORFS) route
+	@grep 'GRT-9011\|DRT-0199' $(PART_LOGS)/5_*.log | tail -2
+
+partition-final: partition-route
+	@echo "partition-final: GDS and routed DEF"
+	$(PART_LATE_ORFS) finish
+	@ls -l $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.def
+
+$(PART_ROUTED):
+	@echo "no routed partition yet: run make partition-final"; exit 1
+
+# Slack, clock tree, SRAM taps, hold cells by cause, SLVT share and
+# utilization of the routed partition, one corner a session
+PART_ROUTE_REPORTS := $(PART_BUILD)/reports/routed
+
+.PHONY: partition-route-report
+partition-route-report: $(PART_ROUTED)
+	@mkdir -p $(PART_ROUTE_REPORTS)
+	$(foreach corner,SS TT FF,REPORT_CORNER=$(corner) REPORT_LIBS="$(call PART_CORNER_LIBS,$(corner))" \
+	  REPORT_DB=$(PART_ROUTED) REPORT_SDC=$(PROJECT_ROOT)/constraints/ecr_partition/func.sdc \
+	  REPORT_WIRES=routed REPORT_DIR=$(PART_ROUTE_REPORTS) \
+	  $(PNR_RUN) $(PART_DIR)/route_report.tcl > $(PART_ROUTE_REPORTS)/$(corner).log 2>&1 \
+	  || (tail -20 $(PART_ROUTE_REPORTS)/$(corner).log; exit 1);)
+	@grep -h 'route_report:' $(PART_ROUTE_REPORTS)/*.log
+
+# Views of the routed partition for the top: a LEF abstract and a timing
+# model for each corner
+PART_ROUTED_VIEWS := $(PART_BUILD)/routed_views
+
+.PHONY: partition-routed-views
+partition-routed-views: $(foreach corner,SS TT FF,$(PART_ROUTED_VIEWS)/ecr_partition_$(corner).lib)
+
+$(PART_ROUTED_VIEWS)/ecr_partition_%.lib: $(PART_ROUTED) $(PART_VIEW_SDC) $(PART_DIR)/routed_views.tcl
+	@mkdir -p $(PART_ROUTED_VIEWS)
+	VIEW_CORNER=$* VIEW_LIBS="$(call PART_CORNER_LIBS,$*)" VIEW_DB=$(PART_ROUTED) VIEW_SDC=$(PART_VIEW_SDC) \
+	  VIEW_LIB=$@ $(if $(filter SS,$*),VIEW_LEF=$(PART_ROUTED_VIEWS)/ecr_partition.lef) \
+	  $(PNR_RUN) $(PART_DIR)/routed_views.tcl > $(PART_ROUTED_VIEWS)/$*.log 2>&1 \
+	  || (tail -20 $(PART_ROUTED_VIEWS)/$*.log; exit 1)
+
+# Sign-off's timing and layout checks of the routed partition, on the files
+# that signoff/ecr_partition.toml names
+.PHONY: partition-signoff-layout
+partition-signoff-layout: $(PART_ROUTED)
+	signoff run signoff/ecr_partition.toml --only slack,clocks,electrical,placement,routing \
+	  -j 4 --out $(PART_BUILD)/signoff_layout

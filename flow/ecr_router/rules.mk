@@ -1,7 +1,7 @@
 # Top build rules
 
 TOP_DIR     := $(PROJECT_ROOT)/flow/ecr_router
-TOP_BUILD   := $(PROJECT_ROOT)/build/flowtop
+TOP_BUILD   := $(PROJECT_ROOT)/build/ecr_router
 TOP_SYNTH   := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/ecr_router.v
 TOP_STAGES  := $(TOP_SYNTH)/stages
@@ -18,7 +18,7 @@ TOP_RTL := $(filter-out $(TOP_PARTITION_ONLY:%=$(PROJECT_ROOT)/rtl/%.sv), \
   $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 # Placed partition views once they exist, else the provisional ones
-TOP_PART_VIEWS := $(PROJECT_ROOT)/build/flowpart/views
+TOP_PART_VIEWS := $(PROJECT_ROOT)/build/ecr_partition/views
 TOP_STUB       := $(TOP_BUILD)/stub
 ifneq ($(wildcard $(TOP_PART_VIEWS)/ecr_partition.lef),)
 TOP_PART_LEF := $(TOP_PART_VIEWS)/ecr_partition.lef

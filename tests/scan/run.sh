@@ -19,10 +19,10 @@ failed=0
 mkdir -p "$out/cells"
 
 # Take the placed designs unless the caller names others
-partition_database=${PARTITION_DATABASE:-build/flowpart/orfs/results/asap7/ecr_partition/base/3_place.odb}
-top_database=${TOP_DATABASE:-build/flowtop/orfs/results/asap7/ecr_router/base/3_place.odb}
-partition_listing=${PARTITION_LISTING:-build/flowpart/scan_chains.txt}
-top_listing=${TOP_LISTING:-build/flowtop/scan_chains.txt}
+partition_database=${PARTITION_DATABASE:-build/ecr_partition/orfs/results/asap7/ecr_partition/base/3_place.odb}
+top_database=${TOP_DATABASE:-build/ecr_router/orfs/results/asap7/ecr_router/base/3_place.odb}
+partition_listing=${PARTITION_LISTING:-build/ecr_partition/scan_chains.txt}
+top_listing=${TOP_LISTING:-build/ecr_router/scan_chains.txt}
 
 # Record one result line
 result() {
