@@ -69,6 +69,7 @@
    "+test=reset_ring",
    "+test=reset_all",
    "+test=ring_bist",
+   "+test=bist_fail +sram_fault=u_part2",
    "+test=shift"
   ],
   "timescale": "1ns/1ps",

@@ -306,7 +306,9 @@ top and shift on phase 0. A chain's ``scan_in`` is sampled, and its ``scan_out``
 changes, on the rising edge of its phase. The chains invert: a bit comes out of
 ``scan_out`` inverted after an odd number of scan cells, as the chain listing of
 each netlist states. The chains are stitched after placement, so ``scan_out``
-is tied low in the RTL.
+is tied low in the RTL. In shift mode every other output changes only on a
+phase 0 pulse, because the registers that drive the block's outputs lie on the
+top's chains.
 
 Partition ports
 ---------------

@@ -63,6 +63,11 @@ These checks are made in every run:
   wherever its value is known.
 * Every batch leaves both streams before the run ends.
 
+In shift mode the bench checks, from the moment ``scan_en`` rises, that an
+output other than ``scan_out`` changes only on a phase 0 pulse, and that the
+``scan_out`` bit of each chain changes only on a pulse of its own phase. Pulses are counted from the test reset release as
+the specification counts them, and none passes while ``test_rst_n`` is low.
+
 A configuration applied within 100 core cycles before a batch starts may or may
 not apply to it. For such a batch, and after a reset that meets an apply on its
 way to the core, the bench accepts the result of either configuration, provided
@@ -118,13 +123,34 @@ Run                        What it checks beyond the above
                            and then STATUS ``0x0001`` are read, traffic resumes correctly and
                            BIST_DONE stays. A second BIST_START while idle clears it until
                            the test ends, and a core reset clears it
+``+test=bist_fail``        run with ``+sram_fault=u_part2``, which breaks the SRAMs of
+                           partition 2 (see below). A memory test sets BIST_DONE, BIST_FAIL
+                           and the partition's fail bit (STATUS ``0x0043``), with
+                           ``ing_ready`` low while it runs and high after it. The result
+                           stays, a second BIST_START clears it to STATUS ``0x0004`` while
+                           the test runs, the second test ends with the same result, and a
+                           core reset clears it
 ``+test=shift``            ``test_mode`` and ``scan_en`` high with ``core_clk`` and
                            ``ring_clk`` stopped low, ``test_clk`` at 2.5 ns, 0011 on every
                            chain, 6,000 shifts per phase with a test reset half way.
-                           ``scan_out`` must stay known. After one capture pulse the block
+                           ``scan_out`` must stay known. The ring shifts random words and
+                           ``act_in`` is random on every test clock pulse, so that the
+                           top's registers move, and every output must keep to its phase.
+                           After one capture pulse the block
                            is reset and runs a crowded batch in capture mode, with the ring
                            on ``core_clk``, then returns to func and runs one more batch
 =========================  ====================================================================
+
+Broken SRAMs
+~~~~~~~~~~~~
+
+The SRAM models in ``tb/sram/`` take a plusarg that breaks them for a memory
+test. With ``+sram_fault=NAME``, every SRAM whose instance path contains NAME
+reads data bit 0 as 0. The march test must then fail, and the bench expects the
+fail bit of partition n when NAME contains ``u_part<n>``, and the top's fail bit
+(bit 8) otherwise. Because a stuck bit also corrupts the scores and weights that
+pass through the SRAM, the run carries no traffic. The netlist simulations use
+the same models, so the fault acts there in the same way.
 
 Running the bench
 -----------------
@@ -134,15 +160,44 @@ You run the model cases and every run with::
     tests/bench/run.sh
 
 The script builds the model check and the bench with Verilator
-(``--binary --timing``) under ``build/verif/``, runs each model case and each
+(``--binary --timing``) under ``build/bench/``, runs each model case and each
 run with random initial values, prints one line for each, and ends with
 ``N passed, M failed``. It exits with 1 when anything failed. The log of every
 run stands beside the binary. To repeat a run, pass the same plusargs to
-``build/verif/bench/obj/Vecr_router_tb`` and add ``+period_ns=0.7407``.
+``build/bench/obj/Vecr_router_tb`` and add ``+period_ns=0.7407``.
 
 The sign-off configuration lists the same runs as plusargs entries. The bench
 takes ``+period_ns`` for the core clock and uses fixed periods of 5 ns for the
 ring clock and 2.5 ns for the test clock.
+
+Surviving mutants
+-----------------
+
+With its default draw, the sign-off mutant check catches 27 of the 30 mutants
+drawn over all modules and 14 of the 20 drawn in control logic. The survivors
+change nothing that a port can show, for the reasons below.
+
+==========================================  ================================================
+Mutant                                      Reason
+==========================================  ================================================
+``u_merge``: high parts of slots 0 and 2    A partition sends its candidates highest first,
+of one partition always compare equal       so slot 2 never has the larger high part that
+                                            the wrong order would need.
+``u_renorm``: fraction bit 6 forced to 1    Slot 0 holds the largest aligned value, so its
+for slot 0 with the leading one at bit 8    quotient is at least 16,384 and its leading
+                                            one lies at bit 14 or above.
+Clock gate of combine-store buffer 1        The extra edges meet the SRAMs with their chip
+always enabled                              enable low, and read data is taken in the cycle
+                                            after each read, before such an edge.
+Top-k unit: stale shifts and inserts        Every pass 1 starts by clearing the lists and
+(three draws), no clear in the score        reads one row every cycle, so a stale update
+update, reset left out of the clock gate    lands only in entries that are empty and are
+                                            rewritten before they are read.
+Memory test: BIST_DONE one cycle early      The fail bits still rise first, and each bit
+                                            crosses to the ring through its own
+                                            synchronizer, so no ring edge can see the
+                                            difference.
+==========================================  ================================================
 
 Choices where the specification is open
 ---------------------------------------
@@ -154,18 +209,19 @@ Choices where the specification is open
 * With both streams stopped, the block is expected to take exactly four batches
   (two finished and two in the score bank).
 * STATUS bits 9 to 15 are expected to read 0.
+* The specification does not say how the outputs other than ``scan_out`` behave
+  in shift mode. Because they all come from registers of the top, which lie on
+  chains 32 to 39, they are expected to change only on phase 0 pulses.
 
 Not covered
 -----------
 
-* The chains are not stitched in the RTL, so the shift run checks only that
-  ``scan_out`` stays known. The chain contents, the inversion and the phase
-  order are checked by the project's shift simulation on the netlists.
-* A failing SRAM is not modelled, so BIST_FAIL and the unit fail bits are seen
-  only at 0.
+* The chains are not stitched in the RTL, where ``scan_out`` is tied low, so the
+  chain contents and the inversion are checked only by the project's shift
+  simulation on the netlists. In the RTL, phase 0 and the test reset are seen
+  through the top's outputs, and phases 1 to 3 are not checked.
+* Only a stuck read-data bit is modelled, in one partition, and the top's fail
+  bit is seen only at 0 in the sign-off runs.
 * The capture pulse after shift is given with no check of the captured values.
-* In the RTL, the clock muxes, the shift divider and the test reset act only in
-  shift mode and leave no trace that the ports show, so the bench cannot tell
-  whether they work.
 * The ring-to-core transfer is swept at a few offsets in each run, with random
   jitter, not at every core cycle in one run.

@@ -479,6 +479,73 @@ module ecr_router_tb;
                              ing_ready, cw_tvalid, gl_tvalid));
   end
 
+  // Shift-mode monitor
+  // Every register of the top shifts on phase 0, so an output other than
+  // scan_out may change only on a phase 0 pulse.
+  bit shift_watch = 0;
+  int test_pulse = 0;
+  int phase0_moves = 0;
+  wire [925:0] registered_outputs = {ing_ready, cw_tvalid, cw_tlast, cw_tdata, gl_tvalid, gl_tlast, gl_tdata,
+                                     ring_dout, act_out};
+  logic [925:0] outputs_seen;
+  logic [39:0] scan_out_seen;
+
+  function automatic string changed_outputs(logic [925:0] earlier, logic [925:0] later);
+    string names;
+    logic [925:0] moved;
+    moved = earlier ^ later;
+    names = "";
+    if (moved[925:923] !== 3'b000)
+      names = {names, " ing_ready/cw_tvalid/cw_tlast"};
+    if (moved[922:795] !== '0)
+      names = {names, " cw_tdata"};
+    if (moved[794:793] !== 2'b00)
+      names = {names, " gl_tvalid/gl_tlast"};
+    if (moved[792:537] !== '0)
+      names = {names, " gl_tdata"};
+    if (moved[536:521] !== '0)
+      names = {names, " ring_dout"};
+    if (moved[520:0] !== '0)
+      names = {names, " act_out"};
+    return names;
+  endfunction
+
+  function automatic string pulse_name(int pulse_phase);
+    if (pulse_phase < 0)
+      return "passed by no phase";
+    return $sformatf("a phase %0d pulse", pulse_phase);
+  endfunction
+
+  always @(posedge test_clk) begin
+    int pulse_phase;
+    if (test_rst_n)
+      test_pulse++;
+    else
+      test_pulse = 0;
+    pulse_phase = (test_rst_n && test_pulse >= 3) ? (test_pulse - 3) % 4 : -1;
+
+    // Look a quarter period after the edge, once the phase clocks have acted
+    #(test_period / 4.0);
+    if (shift_watch) begin
+      if (registered_outputs !== outputs_seen && pulse_phase == 0)
+        phase0_moves++;
+      if (registered_outputs !== outputs_seen && pulse_phase != 0)
+        report_error($sformatf("in shift mode%s changed on test pulse %0d after the test reset, which is %s",
+                               changed_outputs(outputs_seen, registered_outputs), test_pulse, pulse_name(pulse_phase)));
+      for (int c = 0; c < 40; c++) begin
+        int chain_phase;
+        chain_phase = (c < 32) ? c / 8 : 0;
+        if (scan_out[c] !== scan_out_seen[c] && pulse_phase != chain_phase) begin
+          report_error($sformatf("scan_out[%0d] of phase %0d changed on test pulse %0d after the test reset, which is %s",
+                                 c, chain_phase, test_pulse, pulse_name(pulse_phase)));
+          break;
+        end
+      end
+    end
+    outputs_seen = registered_outputs;
+    scan_out_seen = scan_out;
+  end
+
   // Drive inputs on the falling edge
   always @(negedge core_clk) begin
     logic [543:0] wide;
@@ -896,7 +963,7 @@ module ecr_router_tb;
   endtask
 
   // Poll STATUS until BIST_DONE, then check the whole word once every bit has crossed
-  task automatic wait_bist_done(int last_batch, output longint done_seen);
+  task automatic wait_bist_done(int last_batch, logic [15:0] result, output longint done_seen);
     logic [15:0] status;
     bit busy_seen;
     busy_seen = 0;
@@ -911,7 +978,7 @@ module ecr_router_tb;
         if (cw_pending.size() != 0 && cw_pending[0] <= last_batch || gl_pending.size() != 0 && gl_pending[0] <= last_batch)
           report_error("BIST_DONE set before the batches accepted ahead of it had left");
         wait_ring(8);
-        check_status("end of the memory test", 16'h0001);
+        check_status("end of the memory test", result);
       end
       wait_ring(4);
     end
@@ -1302,7 +1369,7 @@ module ecr_router_tb;
     phase = "memory test";
     wait_beat(3, 300);
     configure(cfg_b, 16'h0001);
-    wait_bist_done(3, done_seen);
+    wait_bist_done(3, 16'h0001, done_seen);
     wait (bist_resume_cycle >= 0 || cycle > done_seen + 2000);
     if (bist_resume_cycle < 0)
       report_error("ingress did not resume after the memory test");
@@ -1321,11 +1388,67 @@ module ecr_router_tb;
     bist_watch = 0;
     wait_ring(12);
     check_status("second memory test running", 16'h0004);
-    wait_bist_done(-1, done_seen);
+    wait_bist_done(-1, 16'h0001, done_seen);
 
     // Clear the result with a core reset
     phase = "core reset after memory test";
     core_reset_pulse(0.6, 0.0);
+    wait_ring(12);
+    check_status("after core reset", 16'h0000);
+  endtask
+
+  // Give the STATUS fail bits of the SRAMs that +sram_fault names
+  function automatic logic [15:0] fault_status_bits(string name);
+    for (int i = 0; i + 6 < name.len(); i++) begin
+      byte digit;
+      digit = name[i + 6];
+      if (name.substr(i, i + 5) == "u_part" && digit >= "0" && digit <= "3")
+        return 16'h0010 << (digit - "0");
+    end
+    return 16'h0100;
+  endfunction
+
+  task automatic run_bist_fail();
+    string fault_name;
+    logic [15:0] result;
+    longint done_seen;
+
+    phase = "failing memory test";
+    if (!$value$plusargs("sram_fault=%s", fault_name)) begin
+      report_error("no +sram_fault=NAME given, so no SRAM can fail");
+      return;
+    end
+    result = 16'h0003 | fault_status_bits(fault_name);
+    $display("SRAMs with %s in their path hold read bit 0 at 0, STATUS %04h expected after each test", fault_name, result);
+
+    // Run a test, which must find the fault
+    ring_write(RESET_CONFIG, 16'h0001, 0);
+    ring_apply_now();
+    bist_watch = 0;
+    wait_ring(12);
+    check_status("first memory test running", 16'h0004);
+    if (ing_ready !== 1'b0)
+      report_error("ing_ready high at the batch boundary during the memory test");
+    wait_bist_done(-1, result, done_seen);
+    if (ing_ready !== 1'b1)
+      report_error("ing_ready still low after the memory test ended");
+
+    // Check that the result stays
+    wait_ring(40);
+    check_status("result kept", result);
+
+    // Repeat the test, which clears the result while it runs
+    phase = "repeated memory test";
+    ring_write(RESET_CONFIG, 16'h0001, 0);
+    ring_apply_now();
+    bist_watch = 0;
+    wait_ring(12);
+    check_status("repeated memory test running", 16'h0004);
+    wait_bist_done(-1, result, done_seen);
+
+    // Clear the result with a core reset
+    phase = "core reset after a failed test";
+    core_reset_pulse(0.4, 0.0);
     wait_ring(12);
     check_status("after core reset", 16'h0000);
   endtask
@@ -1336,6 +1459,7 @@ module ecr_router_tb;
     int total;
     int warm_up;
     bit test_reset_done;
+    logic [543:0] wide;
     ecr_config_t cfg;
 
     // Stop the functional clocks, then enter shift with every clock low
@@ -1349,6 +1473,12 @@ module ecr_router_tb;
     #2.0;
     scan_en = 1'b1;
     #2.0;
+
+    // Shift the ring throughout, so that the top's registers have data to move
+    ring_shift = 1'b1;
+    outputs_seen = registered_outputs;
+    scan_out_seen = scan_out;
+    shift_watch = 1;
     test_rst_n = 1'b0;
     test_clock_on = 1;
     repeat (6) @(posedge test_clk);
@@ -1366,6 +1496,10 @@ module ecr_router_tb;
       @(posedge test_clk);
       pulse++;
       @(negedge test_clk);
+      ring_din = 16'($urandom());
+      for (int w = 0; w < 17; w++)
+        wide[32*w +: 32] = $urandom();
+      act_in = wide[520:0];
       if (pulse >= 3 && test_rst_n) begin
         int n;
         n = (pulse - 3) % 4;
@@ -1397,11 +1531,14 @@ module ecr_router_tb;
         $display("test pulse %0d: %0d shifts on phase 0", pulse, shifts[0]);
     end
     $display("shifted %0d, %0d, %0d and %0d times on phases 0 to 3", shifts[0], shifts[1], shifts[2], shifts[3]);
+    $display("outputs moved on %0d phase 0 pulses", phase0_moves);
 
     // Return to func through capture, with clocks low while scan_en changes
     phase = "capture";
+    ring_shift = 1'b0;
     test_clock_on = 0;
     #5.0;
+    shift_watch = 0;
     scan_en = 1'b0;
     #2.0;
     core_clock_on = 1;
@@ -1472,6 +1609,7 @@ module ecr_router_tb;
       "reset_ring": run_reset_ring();
       "reset_all": run_reset_all();
       "ring_bist": run_ring_bist();
+      "bist_fail": run_bist_fail();
       "shift": run_shift();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

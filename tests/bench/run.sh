@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/verif/bench
+out=build/bench
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 period=0.7407
 passed=0
@@ -64,7 +64,7 @@ fi
 start_seed=11
 for run in "test=workload" "test=random seed=1" "test=random seed=2" "test=special" \
            "test=stall" "test=backpressure" "test=reset_core" "test=reset_ring" \
-           "test=reset_all" "test=ring_bist" "test=shift"; do
+           "test=reset_all" "test=ring_bist" "test=bist_fail sram_fault=u_part2" "test=shift"; do
   args=""
   for word in $run; do
     args="$args +$word"
