@@ -27,3 +27,6 @@ part-p09,b119cc8,partition,placement,31.6,0.0,16.4,0,,61199,9567.4,"each constan
 top-p07,b119cc8+wt,top,placement,-739.5,-1384436.9,-4.9,,,38678,6090.3,"void: the partition's new slow view had arcs to shift_clk, and the phases met core_clk at the partition pins with no relation, so repair chased false cross-clock paths (SLVT 24.6%); func and capture then bounded core_clk to and from the phases"
 top-p13,b119cc8+wt,top,placement,30.2,0.0,20.3,205,,38320,5961.4,"func and capture hold the phase gates at 0 in place of the phase clocks; capture and func +30.2 ps, shift +161.6 ps; 117 ingress pins had lost their buffers to repair, so top-p14 keeps every pin buffer"
 part-r01,c1a7658+wt,partition,routing,31.8,0.0,3.3,0,0,65079,9921.1,"placement of part-p09; tree from the root mux with the router's own 25 ps skew bound (dropped in part-r02), 438-446 ps at SS; SRAMs on two copies of the bank clock gate from root level 1, 51-59 ps ahead at SS, 19-25 at FF; extracted SS/TT/FF setup +31.8/+137.9/+184.7 ps, hold +4.5/+5.5/+3.3 ps; hold cells 2.53% of cell area; util 60.8%; SLVT 7.0%; sign-off slack, electrical, placement and routing pass, clocks stopped"
+ci-part-5aff5ca,5aff5ca,partition,placement,31.6,0.0,16.4,,,61199,9567.4,"CI rehearsal in a clean clone: synthesis 56,497 cells, placement identical to part-p09 (top-k loop +42.2 ps, util 59.8%, SLVT 7.3%); floorplan check, shift simulation, early sign-off and equivalence pass"
+ci-top-5aff5ca,5aff5ca,top,placement,48.8,0.0,20.3,,,39006,6032.1,"CI rehearsal in a clean clone on the partition's views of ci-part-5aff5ca: synthesis 30,963 own cells; func and capture +48.8 ps, shift +137.3 ps, TNS 0, ideal clocks at SS; util 78.3%; SLVT 6.1%; floorplan check, shift simulation, early sign-off and equivalence pass"
+top-r01,5aff5ca+wt,top,routing,-120.7,-59817.3,-477.8,164,0,55597,7199.3,"placement of top-p14 with the partition views of part-r02; tree from the core port with insertion delays, SRAM gate copies 31-45 ps ahead at SS (23-32 at FF) on 7-10 delay buffers, partition clock pins delayed to 306-323 ps at SS; func/capture SS setup -120.7 ps on port paths (about 70 ps of derate on a 700 ps tree plus hold cells), FF setup +100.2 ps, hold +11.3/+1.7 ps SS/FF; shift hold -477.8 ps at the scan inputs of partitions 1-3 (constraints conflict with capture setup); hold cells 12.34% of cell area; SLVT 14.8%; overflow 18 tracks before repair, 164 over adjusted capacity after, all with free tracks; GDS merged; detailed route ran before global route was judged; not signed off"

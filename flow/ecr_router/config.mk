@@ -48,3 +48,34 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_finish.tcl
 export TNS_END_PERCENT       = 100
+
+# Corners and margins from the clock tree on
+# Placement was closed at the slow corner alone and must not change, so the
+# make rules turn these on only for the later stages (TOP_LATE=1). The
+# partition's routed views stand in for its placed ones there.
+ifeq ($(TOP_LATE),1)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(TOP_PART_SLOW_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(TOP_PART_FAST_LIB)
+export HOLD_SLACK_MARGIN = 5
+endif
+
+# Clock tree
+# Timing repair runs in the hook after the constraints are read again,
+# because the port budgets follow the built tree. The stage unsets SDC_FILE,
+# so the hook finds the capture constraints as TOP_CTS_SDC, and the shift
+# constraints, which it repairs for hold, as TOP_SHIFT_SDC.
+export PRE_CTS_TCL            = $(TOP_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export TOP_CTS_SDC            = $(SDC_FILE)
+export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/ecr_router/shift.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_setup.tcl
+
+# Final stage
+# The partition's routed GDS is merged in. The SRAMs have no layout.
+export ADDITIONAL_GDS       = $(TOP_PART_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_setup.tcl

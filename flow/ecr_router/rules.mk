@@ -174,3 +174,89 @@ top-route-trial: $(TOP_DEF)
 	  $(PNR_RUN) $(TOP_DIR)/trial_route.tcl > $(TOP_BUILD)/trial_route.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/trial_route.log; exit 1)
 	@grep -A10 "Final congestion report" $(TOP_BUILD)/trial_route.log
+
+# Clock tree, routing and the final stage, in the stock flow after placement
+# Only these stages get both corners (TOP_LATE) and the partition's routed
+# views and GDS. TOP_LATE_BUILD may name a folder of its own, which then
+# starts from a copy of the placed stages, so that the placement of record
+# stays as it is.
+TOP_LATE_BUILD   ?= $(TOP_BUILD)
+TOP_LATE_RESULTS := $(TOP_LATE_BUILD)/orfs/results/asap7/ecr_router/base
+TOP_LATE_LOGS    := $(TOP_LATE_BUILD)/orfs/logs/asap7/ecr_router/base
+TOP_ROUTED       := $(TOP_LATE_RESULTS)/6_final.odb
+TOP_PART_ROUTED  ?= $(PART_BUILD)
+TOP_PART_ROUTED_VIEWS := $(TOP_PART_ROUTED)/routed_views
+TOP_PART_GDS_FILE     := $(TOP_PART_ROUTED)/orfs/results/asap7/ecr_partition/base/6_final.gds
+
+TOP_LATE_ORFS = $(MAKE) --no-print-directory -C $(TOP_LATE_BUILD) \
+  -f $(FLOW_HOME)/Makefile -f $(TOP_DIR)/route_stages.mk \
+  DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_LATE_BUILD)/orfs \
+  PROJECT_ROOT=$(PROJECT_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_LATE=1 \
+  TOP_PART_LEF=$(TOP_PART_ROUTED_VIEWS)/ecr_partition.lef \
+  TOP_PART_SLOW_LIB=$(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib \
+  TOP_PART_FAST_LIB=$(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib \
+  TOP_PART_GDS=$(TOP_PART_GDS_FILE) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
+  -o $(TOP_LATE_RESULTS)/1_2_yosys.v -o $(TOP_LATE_RESULTS)/1_2_yosys.sdc \
+  -o $(TOP_LATE_RESULTS)/3_place.odb -o $(TOP_LATE_RESULTS)/3_place.sdc
+
+# Start a folder of its own from the placed top, and clear its later stages
+ifeq ($(TOP_LATE_BUILD),$(TOP_BUILD))
+TOP_LATE_PLACED := top-place
+else
+TOP_LATE_PLACED := $(TOP_LATE_RESULTS)/3_place.odb
+$(TOP_LATE_PLACED): $(TOP_PLACED)
+	@mkdir -p $(TOP_LATE_RESULTS) $(TOP_LATE_LOGS)
+	rm -f $(TOP_LATE_RESULTS)/[456]_* $(TOP_LATE_LOGS)/[456]_*
+	cp -p $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_LATE_RESULTS)/
+	cp -p $(TOP_BUILD)/orfs/logs/asap7/ecr_router/base/* $(TOP_LATE_LOGS)/
+endif
+
+$(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib $(TOP_PART_GDS_FILE):
+	@echo "no routed partition views at $(TOP_PART_ROUTED): run make partition-final partition-routed-views"; exit 1
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_LATE_PLACED) $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib
+	@echo "top-cts: clock tree and its repair"
+	$(TOP_LATE_ORFS) cts
+	@grep 'cts_repair: SRAM groups ahead\|cts_repair: hold' $(TOP_LATE_LOGS)/4_1_cts.log
+
+top-route: top-cts
+	@echo "top-route: global and detailed routing, fill"
+	$(TOP_LATE_ORFS) route
+	@grep 'GRT-9011\|DRT-0199' $(TOP_LATE_LOGS)/5_*.log | tail -2
+
+top-final: top-route $(TOP_PART_GDS_FILE)
+	@echo "top-final: GDS and routed DEF"
+	$(TOP_LATE_ORFS) finish
+	@ls -l $(TOP_LATE_RESULTS)/6_final.gds $(TOP_LATE_RESULTS)/6_final.def
+
+# Slack by mode, clock tree, SRAM leads, hold cells by cause and utilization
+# of the routed top, one corner and mode a session. TOP_REPORT_DB and
+# TOP_REPORT_WIRES (routed, global or placement) point it at an earlier stage.
+TOP_CORNER_LIBS = \
+  $(foreach vt,$(TOP_VT), \
+    $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(TOP_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(TOP_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(TOP_SRAMS:%=$(TOP_KIT)/lib/NLDM/%.lib) \
+  $(TOP_PART_ROUTED_VIEWS)/ecr_partition_$(1).lib
+
+TOP_REPORT_DB      ?= $(TOP_ROUTED)
+TOP_REPORT_WIRES   ?= routed
+TOP_ROUTE_REPORTS  ?= $(TOP_LATE_BUILD)/reports/$(TOP_REPORT_WIRES)
+
+.PHONY: top-route-report
+top-route-report: $(TOP_REPORT_DB)
+	@mkdir -p $(TOP_ROUTE_REPORTS)
+	@$(foreach corner,SS FF,$(foreach mode,func capture shift, \
+	  echo "top-route-report: $(mode) at $(corner)"; \
+	  REPORT_CORNER=$(corner) REPORT_MODE=$(mode) REPORT_LIBS="$(call TOP_CORNER_LIBS,$(corner))" \
+	  REPORT_DB=$(TOP_REPORT_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/ecr_router/$(mode).sdc \
+	  REPORT_WIRES=$(TOP_REPORT_WIRES) REPORT_DIR=$(TOP_ROUTE_REPORTS) \
+	  $(PNR_RUN) $(TOP_DIR)/route_report.tcl > $(TOP_ROUTE_REPORTS)/$(mode)_$(corner).log 2>&1 \
+	  || (tail -20 $(TOP_ROUTE_REPORTS)/$(mode)_$(corner).log; exit 1);))
+	@grep -h 'route_report:.*\(wns\|latency_mean\|port_skew\|sram_lead\|arrival\|hold_area_pct\)' $(TOP_ROUTE_REPORTS)/*.log
