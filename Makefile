@@ -8,6 +8,12 @@ SHELL        := /bin/bash
 help:
 	@echo "Partition: partition-synth partition-floorplan partition-place partition-views partition-early"
 	@echo "Estimates: partition-sram-hold partition-congestion partition-ir partition-image"
+	@echo "Routing:   partition-cts partition-route partition-final partition-route-report partition-routed-views"
+	@echo "           top-cts top-route top-final top-route-report"
+	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
+	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
+	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
+	@echo "CI:        ci"
 	@echo "Checks:    check-floorplan check-floorplan-bad"
 
 include tools/tools.mk

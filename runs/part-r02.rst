@@ -64,7 +64,44 @@ pin edge of the east SRAM group. M6, which carries the bus, is 41% used.
 Sign-off
 --------
 
-Pending.
+``signoff run`` with ``--only slack,clocks,electrical,placement,routing`` on
+this run's routed DEF::
+
+  PASS  placement    4 of 4 items passed, 28 s
+  PASS  routing      6 of 6 items passed, 823 s
+  PASS  electrical   19 of 19 items passed, 852 s
+  PASS  slack        54 of 54 items passed, 854 s
+  PASS  clocks       15 of 15 items passed, 3356 s
+  figures: die_area_um2=35761 core_area_um2=34931 cell_area_um2=9841.9
+  wire_length_um=5.4305e+05 period_ns=0.7407 setup_slack_ns=0.028691
+  hold_slack_ns=0.007025
+
+Worst slack by mode and corner, as sign-off read it (ps):
+
+=========  ===========  ==========  ===========  ==========  ===========  ==========
+Mode       Setup at SS  Hold at SS  Setup at TT  Hold at TT  Setup at FF  Hold at FF
+=========  ===========  ==========  ===========  ==========  ===========  ==========
+func       28.7         21.9        150.7        14.0        204.8        7.3
+capture    28.7         21.9        150.7        14.0        204.8        7.3
+shift      4,857.2      21.7        4,979.1      13.4        5,048.7      7.0
+=========  ===========  ==========  ===========  ==========  ===========  ==========
+
+The flow's own report read setup at SS 9 ps worse than sign-off, and hold at
+FF 0.8 ps better. Shift hold at FF (the scan hops) is met at 7.0 ps.
+
+Sign-off read a clock slew of 31.0 ps at TT (limit 60), port registers
+within 9.1 ps of the mean (limit 30), a skew of 14.4 ps and a mean clock
+arrival of 381 ps at SS (408 ps for shift_clk). Utilization is 60.6%
+against 62%. The clocks check spent 56 minutes in its port audit, one mode
+at a time at SS, so a full run of these checks takes about an hour.
+
+Make targets
+------------
+
+``make partition-final`` with its own ``PART_BUILD`` (synthesis and
+placement again, then the tree, routing and the final stage) reproduced this
+run's routed DEF exactly in 2 min 36 s. The placed summary was identical to
+part-p09's.
 
 Not checked
 -----------

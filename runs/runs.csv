@@ -30,3 +30,4 @@ part-r01,c1a7658+wt,partition,routing,31.8,0.0,3.3,0,0,65079,9921.1,"placement o
 ci-part-5aff5ca,5aff5ca,partition,placement,31.6,0.0,16.4,,,61199,9567.4,"CI rehearsal in a clean clone: synthesis 56,497 cells, placement identical to part-p09 (top-k loop +42.2 ps, util 59.8%, SLVT 7.3%); floorplan check, shift simulation, early sign-off and equivalence pass"
 ci-top-5aff5ca,5aff5ca,top,placement,48.8,0.0,20.3,,,39006,6032.1,"CI rehearsal in a clean clone on the partition's views of ci-part-5aff5ca: synthesis 30,963 own cells; func and capture +48.8 ps, shift +137.3 ps, TNS 0, ideal clocks at SS; util 78.3%; SLVT 6.1%; floorplan check, shift simulation, early sign-off and equivalence pass"
 top-r01,5aff5ca+wt,top,routing,-120.7,-59817.3,-477.8,164,0,55597,7199.3,"placement of top-p14 with the partition views of part-r02; tree from the core port with insertion delays, SRAM gate copies 31-45 ps ahead at SS (23-32 at FF) on 7-10 delay buffers, partition clock pins delayed to 306-323 ps at SS; func/capture SS setup -120.7 ps on port paths (about 70 ps of derate on a 700 ps tree plus hold cells), FF setup +100.2 ps, hold +11.3/+1.7 ps SS/FF; shift hold -477.8 ps at the scan inputs of partitions 1-3 (constraints conflict with capture setup); hold cells 12.34% of cell area; SLVT 14.8%; overflow 18 tracks before repair, 164 over adjusted capacity after, all with free tracks; GDS merged; detailed route ran before global route was judged; not signed off"
+part-r02,5aff5ca+wt,partition,routing,28.7,0.0,7.0,0,0,64479,9841.9,"placement of part-p09; tree with the flow's own options (329-339 ps at SS, 481 buffers); SRAM gate copies on the root mux net with their test enable from the scan_en port buffer, 59-68 ps ahead at SS, 21-27 at FF; sign-off slack, clocks, electrical, placement, routing pass: func/capture SS setup +28.7 ps, hold +21.9/+14.0/+7.3 ps SS/TT/FF, shift hold FF +7.0 ps, clock slew 31.0 ps at TT, port skew 9.1 ps; hold cells 2.23% of cell area; util 60.6%; SLVT 6.1%; make partition-final reproduces the routed DEF"

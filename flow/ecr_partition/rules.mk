@@ -166,12 +166,12 @@ partition-ir: $(PART_PLACED)
 	  | tee -a $(PART_BUILD)/reports/ir.txt
 
 # Clock tree, routing and the final stage, in the stock flow after placement
-# Placement is taken as it stands, and only the later stages get both corners
-# (PART_LATE).
+# Only the later stages get both corners (PART_LATE). Each target runs
+# partition-place first, so that placement is up to date and this call never
+# places again with the later stages' settings.
 PART_ROUTED := $(PART_RESULTS)/6_final.odb
 PART_LOGS   := $(PART_BUILD)/orfs/logs/asap7/ecr_partition/base
-PART_LATE_ORFS = $(PART_ORFS) -f $(PART_DIR)/route_stages.mk PART_LATE=1 \
-  -o $(PART_RESULTS)/3_place.odb -o $(PART_RESULTS)/3_place.sdc
+PART_LATE_ORFS = $(PART_ORFS) -f $(PART_DIR)/route_stages.mk PART_LATE=1
 
 .PHONY: partition-cts partition-route partition-final
 partition-cts: partition-place
