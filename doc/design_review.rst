@@ -32,9 +32,10 @@ are scripts of the project that do not exist yet. They are listed in
      - serious
      - Each phase is a gated pulse of ``test_clk`` (two-bit counter with
        one-hot enables into four clock gates), low whenever ``test_clk`` is low.
-     - Shift simulation of all 40 chains on the final netlists, with every
-       change between capture and shift (*planned*). Assertions in
-       ``ecr_shift_divider``.
+     - Shift simulation of all 40 chains (``make scan-shift``, on the placed
+       netlists until routed ones exist), with every change between capture
+       and shift. Assertions in ``ecr_shift_divider``. ``test=shift`` checks
+       that each output moves only on its own phase.
    * - R2
      - The second stage of the test reset synchronizer would be a scan flop on
        a top chain. A 0 shifted into it resets the divider mid-shift, so phases
@@ -43,7 +44,7 @@ are scripts of the project that do not exist yet. They are listed in
      - The test-clock domain (counter, its clock gates and both synchronizer
        stages) is kept off the chains.
      - ``make check-floorplan`` (chain membership). Shift simulation
-       (*planned*).
+       (``make scan-shift``).
    * - R3
      - After an egress stall releases both output buffers back to back, pass 2
        of batch n+1 starts while the gather dump of batch n is running, and
@@ -78,7 +79,7 @@ are scripts of the project that do not exist yet. They are listed in
      - Clock, reset, test and scan ports pass between block and partition pins
        through buffers only.
      - ``make check-floorplan`` (no chain crosses phases). Shift simulation
-       (*planned*).
+       (``make scan-shift``).
    * - R7
      - The top's first IR share of 1.8% fails with one source point per bump.
        Each rail's bumps are 70 to 100 um apart, which gives each bump about
@@ -100,8 +101,9 @@ are scripts of the project that do not exist yet. They are listed in
      - Each SRAM clock is tapped about 50 ps ahead of its launching registers,
        and HB delay cells are allowed. The 7% applies to the whole block's cell
        area and is reported for each level and by cause.
-     - Hold-buffer report at each routed run (*planned*). Sign-off ``timing``
-       (hold at FF).
+     - Hold cells by cause in ``make partition-route-report`` and
+       ``make top-route-report`` (runs part-r02 and top-r01). Sign-off
+       ``timing`` (hold at FF).
    * - R9
      - With synchronous-reset flops, a registered ``ing_ready`` (or
        ``cw_tvalid``, ``gl_tvalid``) is still 1 at the edge where the logic
@@ -159,7 +161,7 @@ are scripts of the project that do not exist yet. They are listed in
        by half. The count is reported against the planned 68,000 and 30,000 at
        each synthesis, and sign-off's capacity is watched by it.
      - Sign-off ``size``. Cell count in the runs table at every synthesis
-       (*planned*).
+       (runs part-s02, top-s01 and the CI rehearsals).
    * - S1
      - The rule that every clock gate takes ``scan_en`` on its test enable,
        applied to the divider's four phase gates, holds all four open through
@@ -199,16 +201,14 @@ The table below gives the state of each covering item in this revision.
 Item                                                     State
 =======================================================  ===========================================
 assertions in ``ecr_shift_divider``                      exist
-``tests/unit/ecr_shift_divider_tb.sv``                   exists
-sign-off checks (``timing``, ``ir``, ``crossings``,      exist in the installed command, and run once
-``gatesim``, ``size``)                                   the level is built
-bench runs (``test=workload`` to ``test=shift``)         written with the testbench, not yet in this
-                                                         revision
-``make check-floorplan``                                 written with the flow, not yet in this
-                                                         revision
-shift simulation of all 40 chains on the final netlists  planned
+``tests/unit/ecr_shift_divider_tb.sv``                   exists, run by ``make unit``
+sign-off checks (``timing``, ``ir``, ``crossings``,      exist in the installed command; function and
+``gatesim``, ``size``)                                   early checks run in CI, the rest not yet run
+bench runs (``test=workload`` to ``test=shift``)         exist, run in CI
+``make check-floorplan``                                 exists, run in CI at both levels
+shift simulation of all 40 chains                        exists on the placed netlists, run in CI
 shift-phase spacing and skew script                      planned
-hold-buffer report by cause                              planned
-IR for both workloads, and the placement estimate        planned
-cell count in the runs table                             planned
+hold-buffer report by cause                              exists in the routed reports, outside CI
+IR for both workloads                                    planned; placement estimates in runs/
+cell count in the runs table                             exists
 =======================================================  ===========================================

@@ -11,32 +11,45 @@ with staggered-clock scan and memory BIST.
 
 ![Placed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_placed.png)
 
-The picture is the placed top of run top-p14, drawn by `make top-image` and
+The picture is the placed top of run ci-top-5aff5ca, drawn by `make top-image` and
 scaled down.
 
 ## State
 
 The RTL, the reference model, the testbench, the constraints by mode and the
-layout flow of both levels through placement are in place. Nothing is routed
-yet, so the design is **not signed off**: no clock tree, routing, GDS or full
-sign-off run exists, and the figures below are from placement with ideal
-clocks. The list of what the sign-off command still fails is
-`signoff/pending`.
+layout flow of both levels through placement are in place and run in CI. Both
+levels have also been taken through the clock tree and routing in trial runs
+outside CI. The partition's routed trial meets setup and hold in every mode
+and corner by sign-off's own slack check; the top's routed trial misses setup
+and has too many hold cells. No full sign-off run exists yet, so the design is
+**not signed off**. `signoff/pending` lists what the sign-off command still
+fails when it is run, and is empty at this commit because only the function
+checks and the early checks have run.
+
+Figures from placement come from the CI rehearsal of commit 5aff5ca (runs
+ci-part-5aff5ca and ci-top-5aff5ca), with ideal clocks at SS. Routed figures
+come from the trial runs part-r02 and top-r01, which took the same placements
+through the later stages committed in fa431b2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | bench `test=workload`, sign-off bench check |
-| Setup at SS after placement, partition | worst slack at least -37 ps | +31.6 ps (top-k loop +42.2 ps) | part-p09 |
-| Setup at SS after placement, top | worst slack at least -37 ps | +65.2 ps func and capture, +161.6 ps shift | top-p14 |
-| Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02 |
-| Top size at first synthesis | 30,000 cells planned | 30,003 cells | top-p14 |
-| SLVT share | at most 28% of cells | 7.3% partition, 6.0% top | part-p09, top-p14 |
-| Partition utilization | 62% after routing | 59.8% after placement | part-p09 |
-| Static drop, partition | 0.4% of 0.7 V (2.8 mV) | 0.75 mV (99th percentile, estimate) | part-p09 |
-| Static drop, top | 2.0% | 1.30% VDD, 1.24% VSS (estimate) | top-p14 |
+| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | bench `test=workload` |
+| Setup at SS after placement, partition | worst slack at least -37 ps | +31.6 ps (top-k loop +42.2 ps) | ci-part-5aff5ca |
+| Setup at SS after placement, top | worst slack at least -37 ps | +48.8 ps func and capture, +137.3 ps shift | ci-top-5aff5ca |
+| Setup and hold after routing, partition | met at SS, TT and FF in every mode | setup +28.7 ps at SS, hold +7.0 ps at FF (sign-off slack check) | part-r02 |
+| Setup and hold after routing, top | met at SS and FF in every mode | setup -120.7 ps at SS, shift hold -477.8 ps at SS (open) | top-r01 |
+| Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02, ci-part-5aff5ca |
+| Top size at synthesis | 30,000 cells planned | 31,212 at the first synthesis, 30,963 now | top-s01, ci-top-5aff5ca |
+| SLVT share | at most 28% of cells | 7.3% partition, 6.1% top after placement; 6.1% partition routed | ci-part-5aff5ca, ci-top-5aff5ca, part-r02 |
+| Hold buffers | under 7% of cell area | 2.23% partition; 12.3% top (open) | part-r02, top-r01 |
+| Partition utilization | 62% after routing | 60.6% | part-r02 |
+| Clock slew at register pins, TT | at most 60 ps | 32.3 ps partition | part-r02 |
+| Static drop, partition | 0.4% of 0.7 V (2.8 mV) | 0.75 mV (99th percentile, estimate at placement) | part-p09 |
+| Static drop, top | 2.0% | 1.30% VDD, 1.24% VSS (estimate at placement) | top-p14 |
 | Line and branch coverage | 90% | 99.0% lines, 97.1% branches | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% and 60% at the top (open) | sign-off mutants check |
-| Hold buffers, clock slew, shift phases, routed IR | see the specification | not measured yet | |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% and 70% | sign-off mutants check |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | passes | sign-off mutants check |
+| Shift phases, IR for both workloads, full sign-off | see the specification | not measured yet | |
 
 Sixteen top-k units give 56,500 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range, so the corrected
@@ -79,5 +92,6 @@ Other targets: `make partition-place`, `make top-place`, `make bench`,
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and what covers each |
 | [doc/partition_budgets.rst](doc/partition_budgets.rst) | the partition's port budgets |
 | [doc/verification.rst](doc/verification.rst) | the model, the testbench and its runs |
+| [doc/scan.rst](doc/scan.rst) | the scan chains and the shift simulation |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
