@@ -78,7 +78,9 @@ design, bench, coverage and mutants) at both levels, the layout of both levels
 through placement, the project's floorplan and scan check, the shift
 simulation through all 40 chains of the placed netlists, `signoff run --early`
 on each placed level and the equivalence proof of each placed netlist.
-Each step's log is in `build/ci/`.
+Each step's log is in `build/ci/`. A rehearsal of CI in a clean clone of commit
+fa431b2, with an empty `HOME`, passed all 14 steps in 42 minutes, 30 of them in
+sign-off's mutant checks.
 
 Other targets: `make partition-place`, `make top-place`, `make bench`,
 `make unit`, `make check-floorplan`, `make help`.
