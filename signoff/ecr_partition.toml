@@ -1,6 +1,17 @@
 include = "signoff/ecr_partition.limits.toml"
 design = "designs/ecr_partition.json"
 
+# The functional workload by default. The shift workload is a variant with a
+# name of its own, for power and IR drop in shift mode:
+#   signoff run signoff/ecr_partition.toml -D variant=-shift -D power_mode=shift \
+#     -D workload=test=shift --only power,ir
+name = "ecr_partition$variant"
+
+[vars]
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+
 [files]
 synth = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/1_2_yosys.v"
 def = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.def"
@@ -103,3 +114,8 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power and IR drop on the variant's workload, in the variant's mode
+[power]
+mode = "$power_mode"
+workload = "$workload"

@@ -26,7 +26,9 @@ foreach net [$block getNets] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
     set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
-    set cell [odb::dbInst_create $block $master "tie_$name"]
+    # The cell and its net take different names: a netlist can't hold an
+    # instance and a wire of one name
+    set cell [odb::dbInst_create $block $master "tie_cell_$name"]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set own [odb::dbNet_create $block "tie_$name"]

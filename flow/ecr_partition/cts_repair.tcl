@@ -137,7 +137,7 @@ foreach side [lsort [array names side_pins]] {
   set gate_net [odb::dbNet_create $block sram_clock_$side]
   $gate_net setSigType CLOCK
   set driver [odb::dbInst_create $block $tap_master sram_clock_root_$side]
-  set driver_net [odb::dbNet_create $block sram_clock_root_$side]
+  set driver_net [odb::dbNet_create $block sram_clock_root_${side}_net]
   $driver_net setSigType CLOCK
   [$driver findITerm Y] connect $driver_net
   [$gate findITerm CLK] connect $driver_net
@@ -150,7 +150,7 @@ foreach side [lsort [array names side_pins]] {
     lassign $entry clock_pin x y
     set name sram_clock_${side}_[llength $xs]
     set tap [odb::dbInst_create $block $tap_master $name]
-    set tap_net [odb::dbNet_create $block $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $gate_net
     [$tap findITerm Y] connect $tap_net

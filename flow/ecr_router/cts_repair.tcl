@@ -97,7 +97,7 @@ foreach key [lsort [dict keys $groups]] {
 
   # Sharpen the gate's clock with a buffer beside it
   set driver [odb::dbInst_create $block $tap_master sram_clock_root_$label]
-  set driver_net [odb::dbNet_create $block sram_clock_root_$label]
+  set driver_net [odb::dbNet_create $block sram_clock_root_${label}_net]
   $driver_net setSigType CLOCK
   [$driver findITerm Y] connect $driver_net
   [$gate findITerm CLK] connect $driver_net
@@ -112,7 +112,7 @@ foreach key [lsort [dict keys $groups]] {
     lassign $member ram ram_x ram_y
     set name sram_clock_tap_${label}_[llength $rams]
     set tap [odb::dbInst_create $block $tap_master $name]
-    set tap_net [odb::dbNet_create $block $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $gate_net
     [$tap findITerm Y] connect $tap_net
@@ -243,7 +243,7 @@ foreach group $::sram_groups {
     incr count
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [$driver getName]/A] \
       -location $location -buffer_name sram_clock_delay_[dict get $group label]_$count \
-      -net_name sram_clock_delay_[dict get $group label]_$count]
+      -net_name sram_clock_delay_[dict get $group label]_${count}_net]
     lappend delay_buffers $buffer
     estimate_parasitics -placement
   }
@@ -307,7 +307,7 @@ foreach phase {0 1 2 3} {
   while {[clock_arrival $pin slow] + $insertion < $register_mean - 5.0 && $count < 16} {
     incr count
     lappend part_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $pin] \
-      -location $location -buffer_name part${phase}_clock_delay -net_name part${phase}_clock_delay]
+      -location $location -buffer_name part${phase}_clock_delay -net_name part${phase}_clock_delay_net]
     estimate_parasitics -placement
   }
   puts [format "cts_repair: u_part%d clock pin on %d delay buffers, at %.1f ps at slow" \

@@ -213,8 +213,12 @@ $(TOP_LATE_PLACED): $(TOP_PLACED)
 	cp -p $(TOP_BUILD)/orfs/logs/asap7/ecr_router/base/* $(TOP_LATE_LOGS)/
 endif
 
+# Views and GDS of a partition routed elsewhere can't be made here; those of
+# this project's own partition build come from its rules
+ifneq ($(TOP_PART_ROUTED),$(PART_BUILD))
 $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib $(TOP_PART_GDS_FILE):
 	@echo "no routed partition views at $(TOP_PART_ROUTED): run make partition-final partition-routed-views"; exit 1
+endif
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_LATE_PLACED) $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib
