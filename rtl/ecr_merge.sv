@@ -4,6 +4,7 @@ module ecr_merge (
   input  logic                clk,
   input  logic                rst_n,
   input  logic [2:0]          topk,
+  input  logic                test_mode,
 
   // Candidates from the partitions
   input  logic [3:0]          cd_valid,
@@ -216,13 +217,15 @@ module ecr_merge (
   end
 
   // Check that the partitions run in step
+  // Scan loads the partitions' registers with test patterns, so the checks
+  // hold in functional mode only.
   partitions_in_step : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     (cd_valid == 4'h0) || (cd_valid == 4'hF)
   );
 
   tokens_in_step : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     cd_valid[0] |-> ((cd_token[1] == cd_token[0])
                   && (cd_token[2] == cd_token[0])
                   && (cd_token[3] == cd_token[0]))

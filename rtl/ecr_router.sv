@@ -284,6 +284,7 @@ module ecr_router (
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
     .topk             (batch_topk),
+    .test_mode        (test_mode),
     .cd_valid         (cd_valid),
     .cd_token         (cd_token),
     .cd_score         (cd_score),

@@ -22,6 +22,7 @@ module ecr_merge_tb;
   logic             clk;
   logic             rst_n;
   logic [2:0]       topk;
+  logic             test_mode = 1'b0;
   logic [3:0]       cd_valid;
   logic [3:0][8:0]  cd_token;
   logic [3:0][59:0] cd_score;
