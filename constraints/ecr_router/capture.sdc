@@ -106,6 +106,14 @@ set_input_delay {*}$core_outside -min 0 $scan_ports
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
+# Scan inputs reach only the SI pins of scan flops, whose SE is scan_en, held
+# at 0 in this mode, so no path from them is taken. The equivalence proof of
+# each placed netlist holds scan_en at 0 and finds the netlist equal to the
+# RTL, where scan_in drives nothing; test_mode, which it holds at 0 too,
+# selects clocks only. The same inputs take hold delay in shift mode that a
+# setup check in this mode could not allow.
+set_false_path -from $scan_ports
+
 # Resets assert asynchronously and are released through their own
 # synchronizers. Bound each one to its clock's period so that the assertion
 # reaches every synchronizer and the gated handshake outputs in time, and
