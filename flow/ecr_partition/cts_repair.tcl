@@ -122,7 +122,11 @@ if {[llength $port_loads] == 1} {
 puts "cts_repair: SRAM gate copies take their test enable from [$test_net getName]"
 
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# Each SRAM pin gets a small buffer of its own. A BUFx12f there, at the end of
+# a row beside the SRAM, drew enough current to drop VSS 3.9 mV, against the
+# partition's 2.8 mV (sign-off drop check).
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 array set side_pins {}
@@ -136,7 +140,7 @@ foreach side [lsort [array names side_pins]] {
   set gate [odb::dbInst_create $block $gate_master sram_clock_gate_$side]
   set gate_net [odb::dbNet_create $block sram_clock_$side]
   $gate_net setSigType CLOCK
-  set driver [odb::dbInst_create $block $tap_master sram_clock_root_$side]
+  set driver [odb::dbInst_create $block $root_master sram_clock_root_$side]
   set driver_net [odb::dbNet_create $block sram_clock_root_${side}_net]
   $driver_net setSigType CLOCK
   [$driver findITerm Y] connect $driver_net
