@@ -135,6 +135,25 @@ foreach entry $::sram_writers {
   lassign [$clock_pin getAvgXY] found x y
   lappend side_pins([expr {$x < $middle ? "west" : "east"}]) [list $clock_pin $x $y]
 }
+# Place a tap 5 um into the rows from the SRAM's pin edge and 3 um below
+# the pin. The rows' ends beside the SRAMs' top corners are far from a strap
+# on the supply grid: a tap there dropped VSS 3.5 mV, against 2.8.
+proc tap_location {x y} {
+  set target [expr {$y - 3000}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $target && $target < [$box yMax]} {
+      set left [$box xMin]
+      set right [$box xMax]
+    }
+  }
+  if {![info exists left]} {
+    error "cts_repair: no row at [expr {$target / 1000.0}] um for an SRAM clock tap"
+  }
+  set x [expr {$x < ($left + $right) / 2 ? max($x, $left) + 5000 : min($x, $right) - 5000}]
+  list $x $target
+}
+
 set roots {}
 foreach side [lsort [array names side_pins]] {
   set gate [odb::dbInst_create $block $gate_master sram_clock_gate_$side]
@@ -159,7 +178,7 @@ foreach side [lsort [array names side_pins]] {
     [$tap findITerm A] connect $gate_net
     [$tap findITerm Y] connect $tap_net
     $clock_pin connect $tap_net
-    $tap setLocation $x $y
+    $tap setLocation {*}[tap_location $x $y]
     $tap setPlacementStatus PLACED
     lappend xs $x
     lappend ys $y
