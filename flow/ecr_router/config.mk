@@ -75,6 +75,12 @@ export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/ecr_router/shift.sdc
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_setup.tcl
 
+# No repair on global routes. Their estimate puts the top's registers about
+# 150 ps later at SS than the placement estimate and the routed wires do,
+# against 55 ps at the partitions' clock pins, and hold repair then pads
+# thousands of partition and port paths that meet hold once routed.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final stage
 # The partition's routed GDS is merged in. The SRAMs have no layout.
 export ADDITIONAL_GDS       = $(TOP_PART_GDS)

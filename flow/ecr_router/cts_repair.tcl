@@ -269,10 +269,11 @@ foreach net [$block getNets] {
 }
 
 # Bring the partition clock pins early by the partition's insertion delay
-# The slow view gives that delay as the max_clock_tree_path of core_clk.
-# Each pin is delayed until its arrival plus that delay reaches the mean
-# arrival at the top's registers at the slow corner, so that the flops on
-# both sides of every partition port are clocked together.
+# The slow view gives that delay as the max_clock_tree_path of core_clk. Each
+# pin is fed from the clock port by its own chain of BUFx12f, evenly spaced,
+# and then delayed until its arrival plus that delay reaches the mean arrival
+# at the top's registers at the slow corner, so that the flops on both sides
+# of every partition port are clocked together.
 proc insertion_delay {lib} {
   set file [open $lib]
   set text [read $file]
@@ -286,6 +287,38 @@ proc insertion_delay {lib} {
 }
 set part_lib [lsearch -inline $::env(SLOW_LIB_FILES) *ecr_partition_SS.lib]
 set insertion [insertion_delay $part_lib]
+
+# Branch from the port to each partition pin
+set port_net [$block findNet $::partition_clock_net]
+set port_pin [lindex [$port_net getBTerms] 0]
+lassign [[lindex [$port_pin getBPins] 0] getBBox] 
+set port_box [[lindex [$port_pin getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set branch_cells {}
+foreach phase {0 1 2 3} {
+  set sink [[$block findInst u_part$phase] findITerm core_clk]
+  lassign [$sink getAvgXY] found pin_x pin_y
+  set length [expr {(abs($pin_x - $port_x) + abs($pin_y - $port_y)) / 1000.0}]
+  set steps [expr {max(1, int(ceil($length / 90.0)))}]
+  set driven $port_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set share [expr {double($step) / ($steps + 1)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] part${phase}_clock_branch_$step]
+    $buffer setLocation [expr {int($port_x + $share * ($pin_x - $port_x))}] [expr {int($port_y + $share * ($pin_y - $port_y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driven
+    set driven [odb::dbNet_create $block part${phase}_clock_branch_${step}_net]
+    $driven setSigType CLOCK
+    [$buffer findITerm Y] connect $driven
+    lappend branch_cells $buffer
+  }
+  $sink connect $driven
+  puts [format "cts_repair: u_part%d clock pin on a branch of %d buffers over %.0f um" $phase $steps $length]
+}
+detailed_placement
+estimate_parasitics -placement
+
 set samples {}
 set index 0
 foreach pin [all_registers -clock_pins] {
@@ -298,6 +331,10 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [mean $samples]
 puts [format "cts_repair: registers at %.1f ps on average at slow, partition insertion %.1f ps" \
   $register_mean $insertion]
+foreach phase {0 1 2 3} {
+  puts [format "cts_repair: u_part%d clock pin at %.1f ps at slow before delay" \
+    $phase [clock_arrival u_part$phase/core_clk slow]]
+}
 set part_delays {}
 foreach phase {0 1 2 3} {
   set pin u_part$phase/core_clk
@@ -313,15 +350,18 @@ foreach phase {0 1 2 3} {
   puts [format "cts_repair: u_part%d clock pin on %d delay buffers, at %.1f ps at slow" \
     $phase $count [clock_arrival $pin slow]]
 }
+set_dont_touch [get_cells [lmap cell $branch_cells {$cell getName}]]
 if {[llength $part_delays]} {
   set_dont_touch $part_delays
 }
 
 # Route the shift phases to their partitions
 # The constraints of this stage hold the phases at 0, so the tree builder
-# leaves them alone. Each phase gets the same number of buffers, evenly spaced
-# from its gate to its partition pin, so that the phases differ only by wire.
-set phase_buffers 3
+# leaves them alone. Each phase gets a BUFx12f every 40 um or so, evenly
+# spaced from its gate to its partition pin. On fewer, longer wires the route
+# ran at 77% of its SS delay at FF, against 44% for the core tree and the
+# partition, and phase 0 then reached partition 0 about 70 ps late at FF.
+# The shift-mode stage after the tree matches the four arrivals.
 set phase_chain {}
 foreach phase {0 1 2 3} {
   set gate [$block findInst "u_shift_divider.g_phase\\\[$phase\\\].u_phase_gate.u_icg"]
@@ -329,6 +369,8 @@ foreach phase {0 1 2 3} {
   set sink [[$block findInst u_part$phase] findITerm shift_clk]
   lassign [$sink getAvgXY] found pin_x pin_y
   set load [get_pins u_part$phase/shift_clk]
+  set length [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / 1000.0}]
+  set phase_buffers [expr {max(3, int(ceil($length / 40.0)))}]
   for {set step $phase_buffers} {$step >= 1} {incr step -1} {
     set share [expr {double($step) / ($phase_buffers + 1)}]
     set x [expr {($gate_x + $share * ($pin_x - $gate_x)) / 1000.0}]
@@ -338,12 +380,11 @@ foreach phase {0 1 2 3} {
     lappend phase_chain $buffer
     set load [get_pins -of_objects $buffer -filter "direction == input"]
   }
+  puts [format "cts_repair: shift_clk%d on %d buffers over %.0f um to u_part%d" $phase $phase_buffers $length $phase]
 }
 set_dont_touch $phase_chain
 estimate_parasitics -placement
-foreach phase {0 1 2 3} {
-  puts "cts_repair: shift_clk$phase has $phase_buffers buffers to u_part$phase"
-}
+
 
 # Free the HB hold cells
 # The platform's *xp* pattern bars them, and they give the most delay for
@@ -355,35 +396,11 @@ read_sdc $::env(TOP_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Switch the constraints between modes
-# Clocks are deleted with what refers to them, and the phase gates' case
-# analysis is lifted, so that the next mode's constraints start clean.
-proc use_constraints {sdc} {
-  delete_clock [all_clocks]
-  foreach phase {0 1 2 3} {
-    set gate [[ord::get_db_block] findInst "u_shift_divider.g_phase\\\[$phase\\\].u_phase_gate.u_icg"]
-    set pin [get_pins "[$gate getName]/GCLK"]
-    if {$pin eq ""} {
-      error "cts_repair: no phase gate output for phase $phase"
-    }
-    catch {unset_case_analysis $pin}
-  }
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
-
-# Repair hold in shift mode
-# Capture mode holds scan_en at 0 and the phases low, so it leaves the scan
-# hops and the partitions' scan inputs untimed. Shift mode is repaired for
-# hold first, and capture mode, which the later stages keep, after it.
-use_constraints $::env(TOP_SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-puts "cts_repair: shift mode hold after repair [format %.1f [sta::worst_slack -min]] ps"
-use_constraints $::env(TOP_CTS_SDC)
-
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup at both corners
+# Hold waits for the routed wires (eco.tcl): on estimated wires it padded port
+# paths by 20 to 30 ps more than they need at FF, and that costs about three
+# times as much at SS, where the port paths are short of setup.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 detailed_placement
 check_placement -verbose

@@ -18,3 +18,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts_setup: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Take the partitions' core clock pins off the tree
+# The tree builder would count each partition's insertion delay and hang the
+# top's registers about 100 ps later than the partitions need, which widens
+# every port budget's derate gap. Each pin gets a direct branch from the port
+# once the tree is built (cts_repair.tcl).
+set ::partition_clock_net ""
+foreach phase {0 1 2 3} {
+  set pin [[[ord::get_db_block] findInst u_part$phase] findITerm core_clk]
+  set ::partition_clock_net [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "cts_setup: partition clock pins taken off $::partition_clock_net"

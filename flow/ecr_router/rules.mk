@@ -220,11 +220,16 @@ $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_parti
 	@echo "no routed partition views at $(TOP_PART_ROUTED): run make partition-final partition-routed-views"; exit 1
 endif
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_LATE_PLACED) $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib
 	@echo "top-cts: clock tree and its repair"
 	$(TOP_LATE_ORFS) cts
 	@grep 'cts_repair: SRAM groups ahead\|cts_repair: hold' $(TOP_LATE_LOGS)/4_1_cts.log
+
+top-grt: top-cts
+	@echo "top-grt: global routing and its repair"
+	$(TOP_LATE_ORFS) 5_1_grt
+	@grep 'GRT-9011\|overflow' $(TOP_LATE_LOGS)/5_1_grt.log | tail -3
 
 top-route: top-cts
 	@echo "top-route: global and detailed routing, fill"

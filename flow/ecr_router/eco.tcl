@@ -1,0 +1,148 @@
+# Timing repair on the routed top
+
+# Load the corners
+# Capture mode has no generated clock, so its two corners keep apart in one
+# session. Shift mode takes one corner a session, because with both loaded
+# the phases, which are generated clocks, take the slow corner's latency up
+# to the divider at the fast corner too.
+if {$::env(ECO_STEP) in {shift setup}} {
+  set corners [list $::env(ECO_CORNER)]
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+# Extraction drops the router's patches from the database in memory, so a
+# session of its own writes the wires' parasitics before the repair.
+set platform $::env(PLATFORM_DIR)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+proc report_slack {label} {
+  puts [format "eco: %s setup %.1f ps (%d ends), hold %.1f ps (%d ends)" $label \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+}
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  puts "eco: wrote $::env(ECO_SPEF)"
+  exit
+}
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_slack before
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_setup_before.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_hold_before.rpt
+
+# Bar the flow's cells, the HB hold cells too
+# At SS an HB cell takes about 3.5 times its delay at FF, a buffer about 2.6
+# times, and the port paths that need hold delay at FF are short of setup at
+# SS.
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Note each cell's master before the repair
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on extracted wires
+remove_fillers
+source $platform/fastroute.tcl
+global_route -start_incremental
+if {$::env(ECO_STEP) eq "capture"} {
+  # Repair setup, then hold even where setup suffers, then setup again
+  # The setup margin covers the port budgets' reference register, which a
+  # session of one corner, as in sign-off, picks apart from this one.
+  repair_timing -setup -setup_margin 15
+  report_slack "after setup repair"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  report_slack "after hold repair"
+  repair_timing -setup -setup_margin 15
+  report_slack "after the second setup repair"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+  report_slack "after the second hold repair"
+} elseif {$::env(ECO_STEP) eq "setup"} {
+  # Repair setup against the port budgets' reference of a session of one corner
+  repair_timing -setup -setup_margin 2
+  report_slack "after setup repair"
+} else {
+  # Repair the scan paths, the ports and the partition pins only
+  source $::env(PROJECT_ROOT)/flow/ecr_router/scan_ends.tcl
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_slack "after hold repair"
+}
+
+# Place only what the repair added or resized
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized"
+
+# Route again every net of a changed cell
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_drc.rpt -verbose 1
+
+# Fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT)
+
+# Time the result
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_slack after
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_setup_after.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_hold_after.rpt
