@@ -9,7 +9,8 @@ help:
 	@echo "Partition: partition-synth partition-floorplan partition-place partition-views partition-early"
 	@echo "Estimates: partition-sram-hold partition-congestion partition-ir partition-image"
 	@echo "Routing:   partition-cts partition-route partition-final partition-route-report partition-routed-views"
-	@echo "           top-cts top-route top-final top-route-report"
+	@echo "           top-cts top-grt top-route top-final top-route-report"
+	@echo "Routed:    routed-check routed-check-bad"
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
 	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
@@ -18,7 +19,8 @@ help:
 
 include tools/tools.mk
 include flow/ecr_partition/rules.mk
--include flow/ecr_router/rules.mk
+include flow/ecr_router/rules.mk
+include scripts/checks.mk
 
 # Unit benches and the system testbench
 .PHONY: unit bench

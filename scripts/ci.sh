@@ -72,12 +72,25 @@ step partition-place $make_cmd partition-place NUM_CORES=8
 step partition-views $make_cmd partition-views NUM_CORES=8
 step check-floorplan $make_cmd check-floorplan check-floorplan-bad
 
-# Layout of the top on the placed partition's views
+# Clock tree, routing and the final stage of the partition, and its views
+# for the top
+step partition-final $make_cmd partition-final partition-routed-views NUM_CORES=8
+step partition-route-report $make_cmd partition-route-report NUM_CORES=8
+
+# Layout of the top on the partition's views: placement on the placed views,
+# the later stages on the routed ones
 step top-place $make_cmd top-place NUM_CORES=4
 step top-check-floorplan $make_cmd top-check-floorplan
-step scan-shift $make_cmd scan-shift scan-shift-bad
+step top-final $make_cmd top-final NUM_CORES=4
+step top-route-report $make_cmd top-route-report NUM_CORES=4
 
-# Constraints and taps before routing, and equivalence of the placed netlists
+# Router violations and slack of both routed levels, hold cells, SLVT share
+# and utilization, against signoff/pending, and the check on spoiled reports
+step routed-check $make_cmd routed-check routed-check-bad
+
+# Shift simulation, constraints and taps before routing, and equivalence of
+# the placed netlists
+step scan-shift $make_cmd scan-shift scan-shift-bad
 step partition-early $make_cmd partition-early
 step top-early $make_cmd top-early
 step equiv-partition $make_cmd equiv-partition equiv-bad-partition

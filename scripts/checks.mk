@@ -1,0 +1,52 @@
+# Own checks of the routed levels
+
+PART_ROUTE_DRC := $(PART_BUILD)/orfs/reports/asap7/ecr_partition/base/5_route_drc.rpt
+TOP_ROUTE_DRC  := $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_capture_drc.rpt \
+  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_shift_drc.rpt
+ROUTED_CHECK = python3 $(PROJECT_ROOT)/scripts/routed_check.py
+
+# Slack of every report session, router violations, hold cells, SLVT share
+# and utilization of the routed block
+.PHONY: routed-check routed-check-bad
+routed-check:
+	$(ROUTED_CHECK) --partition $(PART_ROUTE_REPORTS) --top $(TOP_ROUTE_REPORTS) \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC) --pending $(PROJECT_ROOT)/signoff/pending
+
+# Each spoiled copy of the reports must fail for its own reason
+ROUTED_BAD := $(PROJECT_ROOT)/build/routed_check_bad
+routed-check-bad:
+	@rm -rf $(ROUTED_BAD) && mkdir -p $(ROUTED_BAD)
+	@set -e; \
+	expect_failure() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  if $(ROUTED_CHECK) "$$@" > $(ROUTED_BAD)/$$name.log 2>&1; then \
+	    echo "routed-check-bad: $$name passed, but must fail"; exit 1; \
+	  elif grep -Eq "($$reason.* FAIL|FAIL.*$$reason)" $(ROUTED_BAD)/$$name.log; then \
+	    echo "routed-check-bad: $$name failed as it must ($$reason)"; \
+	  else \
+	    echo "routed-check-bad: $$name failed for another reason:"; tail -3 $(ROUTED_BAD)/$$name.log; exit 1; \
+	  fi; \
+	}; \
+	spoil() { \
+	  rm -rf $(ROUTED_BAD)/partition $(ROUTED_BAD)/top; \
+	  cp -r $(PART_ROUTE_REPORTS) $(ROUTED_BAD)/partition; cp -r $(TOP_ROUTE_REPORTS) $(ROUTED_BAD)/top; \
+	}; \
+	spoil; sed -i 's/^\(route_report: FF hold_wns_ps\) .*/\1 -3.0/' $(ROUTED_BAD)/partition/FF.log; \
+	expect_failure hold "partition:FF:hold_wns_ps" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
+	spoil; sed -i 's/^\(route_report: func_SS hold_area_um2\) .*/\1 9000.0/' $(ROUTED_BAD)/top/func_SS.log; \
+	expect_failure hold_area "block:hold_area_pct" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
+	spoil; sed -i 's/^\(route_report: SS utilization_pct\) .*/\1 63.0/' $(ROUTED_BAD)/partition/SS.log; \
+	expect_failure utilization "partition:utilization_pct" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
+	spoil; sed -i '/slvt_pct/d' $(ROUTED_BAD)/top/func_SS.log; \
+	expect_failure missing "no slvt_pct" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
+	spoil; printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(ROUTED_BAD)/drc.rpt; \
+	expect_failure violations "violations:drc.rpt" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(ROUTED_BAD)/drc.rpt; \
+	spoil; rm $(ROUTED_BAD)/top/shift_FF.log; \
+	expect_failure no_report "no report" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
+	echo "routed-check-bad: every spoiled copy failed"
