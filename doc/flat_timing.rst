@@ -1,0 +1,201 @@
+Flat timing across the partitions
+=================================
+
+The block is signed off level by level, and the top sees each partition only
+through its Liberty view. Paths that cross a partition boundary and the clock
+arrival at the partitions' own flops are therefore never timed as built at the
+top. The flat timing run fills that gap. It links the routed partition
+netlist under each of the four instances ``u_part0`` to ``u_part3``, reads the
+partition's parasitics once for each instance and the top's for the rest, and
+times the whole block with the top's own constraints. It runs one session for
+each mode (func, capture, shift) and corner (SS, FF), so six in all.
+
+Each session loads exactly one corner. With several corners loaded, the
+latency of a generated clock mixes corners, which would corrupt the shift
+phases, so the script stops if it finds more than one.
+
+What it reads
+-------------
+
+You select the inputs with make variables. ``@MODE@`` and ``@CORNER@`` in a
+path are replaced for each session.
+
+======================  ==========================================================
+Variable                Default
+======================  ==========================================================
+``FLAT_TOP_NETLIST``    ``build/signoff/ecr_router/layout/final.v``
+``FLAT_TOP_SPEF``       ``build/signoff/ecr_router/parasitics/@CORNER@.spef``
+``FLAT_PART_NETLIST``   ``build/signoff/ecr_partition/layout/final.v``
+``FLAT_PART_SPEF``      ``build/signoff/ecr_partition/parasitics/@CORNER@.spef``
+``FLAT_LIBS``           the kit's SEQ, INVBUF, AO, OA and SIMPLE libraries for
+                        RVT, LVT and SLVT at the corner, then ``fakeram_256x128``,
+                        ``fakeram_256x64``, ``fakeram7_256x32`` and
+                        ``fakeram7_64x256``
+``FLAT_SDC_DIR``        ``constraints/ecr_router``, whose ``MODE.sdc`` is read as
+                        it stands
+``FLAT_EXTRA_SDC``      none (further files, read after the mode's own)
+``FLAT_MODES``          ``func capture shift``
+``FLAT_CORNERS``        ``SS FF``
+``FLAT_TIMEOUT``        600 (seconds a session)
+======================  ==========================================================
+
+With ``FLAT_INPUTS=routed`` the four design inputs default to the routed
+databases' netlists and the parasitics that the route reports extract:
+
+======================  ==============================================================================
+Variable                Default with ``FLAT_INPUTS=routed``
+======================  ==============================================================================
+``FLAT_TOP_NETLIST``    ``build/ecr_router/orfs/results/asap7/ecr_router/base/6_final.v``
+``FLAT_TOP_SPEF``       ``build/ecr_router/reports/routed/@MODE@_@CORNER@.spef``
+``FLAT_PART_NETLIST``   ``build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.v``
+``FLAT_PART_SPEF``      ``build/ecr_partition/routed_views/ecr_partition_@CORNER@.spef``
+======================  ==============================================================================
+
+The partition's own Liberty view is never read, because its netlist stands in
+its place. The script refuses a library file named after the partition. The
+constraints are read behind a built tree (``clock_tree_built`` set), with every
+clock propagated, as sign-off reads them.
+
+What it judges
+--------------
+
+Every session reports the worst setup and hold slack over all paths, over the
+paths that pass a pin of a partition instance (``_cross_``), over the paths
+from register to register (``_register_``), and over the paths that start and
+end inside each partition (``u_partN_``), with the start and end points of the
+first three. The ten worst paths overall and across the boundary are written
+next to the log. The shift session also measures the four shift phases.
+
+A flop belongs to phase 0 if it lies in the top or in partition 0, and to phase
+n if it lies in partition n. SRAMs, clock gates and the four flops of the shift
+divider, which run on ``test_clk`` itself, are left out. The arrival of a flop
+is the midpoint of the early and late rising arrival at its clock pin, which
+removes the derates. It includes the phase's edge in the constraints (phase n
+rises at n times 2.5 ns), so the spacing of phases n and n+1 is the difference
+of their mean arrivals.
+
+=================================  ===============================================
+Figure                             Passes when
+=================================  ===============================================
+``setup_register_wns_ps``          at least 0, in every mode and corner
+``hold_register_wns_ps``           at least 0, in every mode and corner
+``setup_cross_wns_ps``             at least 0, in every mode and corner
+``hold_cross_wns_ps``              at least 0, in every mode and corner
+``u_partN_setup_wns_ps``           at least 0, in every mode and corner
+``u_partN_hold_wns_ps``            at least 0, in every mode and corner
+``unannotated_drivers``            0 among drivers that have a load
+``partially_annotated_drivers``    0
+``phaseN_flops``                   above 0 for each phase
+``phaseN_skew_ps``                 at most 120 (latest minus earliest flop)
+``spacing_01_ps`` to ``_30_ps``    between 2250 and 2750
+``unclocked_flops``                0 (flops that no clock reaches)
+``misplaced_flops``                0 (flops on another phase than their block's)
+=================================  ===============================================
+
+A session that ends with an error, runs out of time or leaves a figure out
+fails, and so does any ``flat:`` line in its log that cannot be read. The
+slack over all paths (``setup_wns_ps`` and ``hold_wns_ps``), the total
+negative slack, the spread of phase 0 over the top's flops and partition 0's
+apart, the skew with the derates kept and the spacing of the worst pair of
+flops (``spacing_NM_low_ps`` and ``_high_ps``) are reported but not judged.
+
+The slack over all paths includes the port paths, which are left to each
+level's own sign-off. The port budgets of the top's constraints count from a
+register near the mean clock arrival of every register that the clock
+reaches. Flat, that mean includes the partitions' flops, and the SRAMs' clock
+pins too, because a design linked without LEF does not mark them as macros.
+Port paths are therefore timed against another reference than the sign-off's,
+and their flat slack is no measure of the budget.
+
+How to run it
+-------------
+
+Run every session and the verdict with::
+
+    make flat-timing
+
+To run on the routed databases before sign-off has run::
+
+    make flat-timing FLAT_INPUTS=routed
+
+A single session, for example shift mode at FF, is run with
+``FLAT_MODES=shift FLAT_CORNERS=FF``. The sessions run one after another in
+``build/flat/``. Each leaves ``MODE_CORNER.log`` with its figures as
+``flat: MODE CORNER NAME VALUE`` lines, its run time and peak memory, and the
+path reports ``MODE_CORNER_setup.txt``, ``_hold.txt``, ``_setup_cross.txt``
+and ``_hold_cross.txt``. ``build/flat/summary.txt`` collects every figure, one
+``flat: fail`` line for each failure and a final verdict line. The target exits
+non-zero when the verdict is FAIL.
+
+Bad cases
+---------
+
+``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
+runs one session (or reuses the log of the first case) in
+``build/flat/bad/CASE/`` and passes only if the verdict is FAIL and the
+summary holds the expected failure.
+
+==================  =====================================================  ======================================
+Case                Bad input                                              Expected failure
+==================  =====================================================  ======================================
+``late-phase``      ``tests/cases/flat_timing/late_phase.sdc`` sets        ``spacing_12_ps`` out of range
+                    400 ps on the wire behind the phase 2 gate
+``stopped-phase``   ``stopped_phase.sdc`` holds the phase 3 gate's         ``phase3_flops 0 (empty phase)``
+                    enable low
+``missing-spef``    the partition parasitics point at a missing file       ``missing partition parasitics``
+``tight-setup``     ``tight_setup.sdc`` sets 800 ps setup uncertainty on   ``setup_register_wns_ps`` negative
+                    ``core_clk``
+``time-out``        a time limit of 5 s                                    ``session timed out``
+``truncated-log``   the late-phase log cut before the phase figures        ``missing figures``
+``garbled-log``     the late-phase log with ``hold_wns_ps -nan``           ``hold_wns_ps is not a finite number``
+==================  =====================================================  ======================================
+
+The cases run in shift mode at SS, except ``missing-spef`` (func, FF),
+``tight-setup`` (func, FF) and ``time-out`` (capture, FF). Each takes under
+half a minute.
+
+Results
+-------
+
+On the routed databases of run top-r02 and part-r03 (``FLAT_INPUTS=routed``)
+the check passes. Each session took under 20 s and 2.0 GB with four threads.
+The open-source timer, run once on shift mode at SS of an earlier trial as a
+cross-check, gave the same setup slack and clock arrivals within 1 ps at four
+flops in the top and in the partitions, in 256 s and 4.3 GB.
+
+=======  ======  =========  ===========  =========  =========  ==========  =========
+Mode     Corner  Setup reg  Setup cross  All paths  Hold reg   Hold cross  All paths
+=======  ======  =========  ===========  =========  =========  ==========  =========
+func     SS      9.7        36.5         -21.3      19.8       53.4        -8.5
+func     FF      277.0      235.4        140.1      7.6        24.4        -4.0
+capture  SS      9.7        36.5         -22.9      19.8       53.4        -10.2
+capture  FF      277.0      235.0        140.0      7.6        24.4        -4.1
+shift    SS      1380.5     1380.5       726.7      19.8       76.4        11.4
+shift    FF      1715.7     1715.7       734.7      7.6        23.2        -23.1
+=======  ======  =========  ===========  =========  =========  ==========  =========
+
+Figures are slack in ps. The worst paths over all paths are port paths
+(``ing_data`` into the ingress at SS, ``gl_tdata`` outputs for hold), which
+the top's sign-off times against its own registers' mean. Inside each
+partition the flat slack equals the partition's own (18.1 ps setup and
+22.6 ps hold at SS, 8.4 ps hold at FF).
+
+=====  ======  ===========  ===========
+Phase  Flops   SS skew      FF skew
+=====  ======  ===========  ===========
+0      21587   69.3         65.3
+1      12849   17.7         12.9
+2      12849   17.7         12.9
+3      12849   17.7         12.9
+=====  ======  ===========  ===========
+
+The spacings from phase 0 to 1, 1 to 2, 2 to 3 and 3 to the next phase 0 are
+2344, 2525, 2666 and 2465 ps at SS and 2408, 2513, 2605 and 2475 ps at FF.
+On phase 0 the top's 8738 flops and partition 0's 12849 lie 40.6 and 17.7 ps
+apart among themselves at SS.
+
+An earlier trial of the top (top-r01) failed here. Phase 0 spread over 143 ps
+at SS, because partition 0's shift clock pin came about 100 ps late, and hold
+failed from the top's ``u_bus_west`` flops into partition 0 in shift mode. The
+shift stage of the top's flow now matches partition 0 to the top's registers
+at FF.
