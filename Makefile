@@ -10,7 +10,9 @@ help:
 	@echo "Estimates: partition-sram-hold partition-congestion partition-ir partition-image"
 	@echo "Routing:   partition-cts partition-route partition-final partition-route-report partition-routed-views"
 	@echo "           top-cts top-grt top-route top-final top-route-report"
-	@echo "Routed:    routed-check routed-check-bad"
+	@echo "Routed:    routed-check routed-check-bad flat-timing flat-timing-bad"
+	@echo "           memory-test memory-test-bad scan-shift-final"
+	@echo "Sign-off:  signoff signoff-partition signoff-top"
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
 	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
@@ -21,6 +23,8 @@ include tools/tools.mk
 include flow/ecr_partition/rules.mk
 include flow/ecr_router/rules.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include tests/bist/bist.mk
 
 # Unit benches and the system testbench
 .PHONY: unit bench

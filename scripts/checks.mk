@@ -50,3 +50,22 @@ routed-check-bad:
 	expect_failure no_report "no report" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
 	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \
 	echo "routed-check-bad: every spoiled copy failed"
+
+# Sign-off of both levels, each in full and with the shift workload for power
+# and drop, then the project's own checks of the routed block. The top's run
+# reads the partition's, so the partition goes first.
+SIGNOFF_SHIFT = -D variant=-shift -D power_mode=shift -D workload=test=shift --only power,ir
+
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition:
+	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_CORES) --record
+
+signoff-top: signoff-partition
+	signoff run signoff/ecr_router.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_CORES) --record
+
+signoff: signoff-top
+	$(MAKE) routed-check routed-check-bad
+	$(MAKE) flat-timing flat-timing-bad
+	$(MAKE) memory-test memory-test-bad scan-shift-final

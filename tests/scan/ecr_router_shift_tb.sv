@@ -51,6 +51,33 @@ module ecr_router_shift_tb;
   bit watching = 1'b0;
   int failures = 0;
 
+  // Drive the functional inputs at random while the chains shift
+  // Every flop on a chain takes SI with scan_en high, so no chain may see
+  // them.
+  function automatic logic [543:0] random_bits();
+    for (int word = 0; word < 17; word++) begin
+      random_bits[32*word +: 32] = $urandom;
+    end
+  endfunction
+
+  logic [543:0] noise;
+
+  always @(negedge test_clk) begin
+    if (shifting) begin
+      noise = random_bits();
+      ing_valid  <= 1'($urandom);
+      ing_data   <= noise[511:0];
+      ing_last   <= 1'($urandom);
+      cw_tready  <= 1'($urandom);
+      gl_tready  <= 1'($urandom);
+      noise = random_bits();
+      act_in     <= noise[520:0];
+      ring_shift <= 1'($urandom);
+      ring_apply <= 1'($urandom);
+      ring_din   <= 16'($urandom);
+    end
+  end
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 40) begin
