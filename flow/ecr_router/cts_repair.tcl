@@ -234,10 +234,16 @@ puts "cts_repair: SRAM groups on the tree: slow\
   [join [lmap lead [group_leads slow] {format %.1f $lead}] /] ps ahead"
 
 # Delay each group to about 50 ps ahead
+# The delay buffers stand halfway between the tree net's driver and the
+# group, since a tree net up to 80 um long, loaded at its far end, broke the
+# slew limit at SS.
 set delay_buffers {}
 foreach group $::sram_groups {
   set driver [dict get $group driver]
-  set location [list [expr {[dict get $group x] / 1000.0}] [expr {[dict get $group y] / 1000.0}]]
+  set tree_driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$tree_driver getLocation] tree_x tree_y
+  set location [list [expr {([dict get $group x] + $tree_x) / 2000.0}] \
+    [expr {([dict get $group y] + $tree_y) / 2000.0}]]
   set count 0
   while {[group_lead $group slow] > 60.0 && $count < 12} {
     incr count

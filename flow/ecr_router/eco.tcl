@@ -67,6 +67,16 @@ remove_fillers
 source $platform/fastroute.tcl
 global_route -start_incremental
 if {$::env(ECO_STEP) eq "capture"} {
+  # Repair slew and load on the test nets too
+  # Case analysis holds scan_en and test_mode constant in every mode, so
+  # repairs before this stage left their nets alone, and sign-off still
+  # holds them to the slew limit.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  report_slack "after the design repair"
+
   # Repair setup, then hold even where setup suffers, then setup again
   # The setup margin covers the port budgets' reference register, which a
   # session of one corner, as in sign-off, picks apart from this one.
@@ -80,6 +90,8 @@ if {$::env(ECO_STEP) eq "capture"} {
   report_slack "after the second hold repair"
 } elseif {$::env(ECO_STEP) eq "setup"} {
   # Repair setup against the port budgets' reference of a session of one corner
+  # A larger margin here, where FF is not loaded, resized cells on paths that
+  # then missed hold at FF by up to 10 ps.
   repair_timing -setup -setup_margin 2
   report_slack "after setup repair"
 } else {

@@ -31,6 +31,15 @@ foreach port [$block getBTerms] {
 }
 puts "place_repair: $buffered input pins buffered, $kept pin buffers kept"
 
+# Buffer the test nets
+# Case analysis holds scan_en and test_mode in every mode, so the repairs
+# pass their nets over, and sign-off still holds them to the slew limit
+# (0.83 ns against 0.32 at SS in run top-r02).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
 estimate_parasitics -placement
 puts "place_repair: worst setup slack before repair [format %.1f [worst_slack -max]] ps"
 repair_timing -setup -repair_tns 100
