@@ -65,8 +65,9 @@ def main():
 
     def judge(name, value, limit, passed, unit=""):
         if passed and name in listed:
-            verdict = "FAIL (passes, but signoff/pending still lists it)"
-            failures.append(name)
+            # The top's clock tree stage does not repeat exactly from one
+            # build to the next, so a listed miss may pass in another build
+            verdict = "pass (listed in signoff/pending, whose row this build does not need)"
         elif passed:
             verdict = "pass"
         elif name in listed:

@@ -3,12 +3,23 @@
 include = "signoff/ecr_router.limits.toml"
 design = "design.json"
 
+# The functional workload by default. The shift workload is a variant with a
+# name of its own, for power and IR drop in shift mode:
+#   signoff run signoff/ecr_router.toml -D variant=-shift -D power_mode=shift \
+#     -D workload=test=shift --only power,ir
+name = "ecr_router$variant"
+
 [vars]
-partition_views = "build/ecr_partition/views"
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+partition = "build/ecr_partition"
+routed = "build/ecr_router/orfs/results/asap7/ecr_router/base"
 
 [files]
 synth = "build/ecr_router/synth/ecr_router.v"
-def = "build/ecr_router/ecr_router_placed.def"
+def = "$routed/6_final.def"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,11 +51,13 @@ model = ["tb/sram/fakeram7_256x32.v"]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.v"]
 
-# The hardened partition, by its placed views
+# The hardened partition, by its routed views and its own sign-off run
 [[macro]]
 name = "ecr_partition"
-lef = "$partition_views/ecr_partition.lef"
-lib = { slow = "$partition_views/ecr_partition_SS.lib", typical = "$partition_views/ecr_partition_TT.lib", fast = "$partition_views/ecr_partition_FF.lib" }
+lef = "$partition/routed_views/ecr_partition.lef"
+lib = { slow = "$partition/routed_views/ecr_partition_SS.lib", typical = "$partition/routed_views/ecr_partition_TT.lib", fast = "$partition/routed_views/ecr_partition_FF.lib" }
+gds = "$partition/orfs/results/asap7/ecr_partition/base/6_final.gds"
+report = "build/signoff/ecr_partition/report.json"
 
 # Bits 127 to 102 of the combine-weight word are zero by its format
 [[allow]]
@@ -88,6 +101,15 @@ to = ["u_control_ring.g_status_sync*"]
 modes = ["func"]
 reason = "each status bit enters its own synchronizer in the ring domain"
 
+# Scan inputs into the partitions outside shift mode: the partitions' views
+# show a pin on core_clk, but scan_en holds every scan flop on its D input
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func", "capture"]
+reason = "a scan input reaches only the SI pin of a partition's first scan flop, whose SE is scan_en, held at 0 in functional and capture mode, so nothing is taken from it there"
+
 # Resets assert asynchronously and are released through their own synchronizers
 [[crossing]]
 scheme = "reset"
@@ -105,5 +127,7 @@ reason = "outside pins, each released through its own ecr_reset_sync; in test mo
 # across its 16 um footprint. The points below are written by
 # flow/ecr_router/bumps.tcl (make top-ir) from the placed layout.
 [power]
-sources.VDD = [["M9", 14.000, 19.000], ["M9", 14.000, 25.000], ["M9", 14.000, 31.000], ["M9", 17.000, 19.000], ["M9", 17.000, 25.000], ["M9", 17.000, 31.000], ["M9", 14.000, 119.000], ["M9", 14.000, 125.000], ["M9", 14.000, 131.000], ["M9", 17.000, 119.000], ["M9", 17.000, 125.000], ["M9", 17.000, 131.000], ["M9", 14.000, 219.000], ["M9", 14.000, 225.000], ["M9", 14.000, 231.000], ["M9", 17.000, 219.000], ["M9", 17.000, 225.000], ["M9", 17.000, 231.000], ["M9", 64.000, 69.000], ["M9", 64.000, 75.000], ["M9", 64.000, 81.000], ["M9", 67.000, 69.000], ["M9", 67.000, 75.000], ["M9", 67.000, 81.000], ["M9", 64.000, 169.000], ["M9", 64.000, 175.000], ["M9", 64.000, 181.000], ["M9", 67.000, 169.000], ["M9", 67.000, 175.000], ["M9", 67.000, 181.000], ["M9", 64.000, 269.000], ["M9", 64.000, 275.000], ["M9", 64.000, 281.000], ["M9", 67.000, 269.000], ["M9", 67.000, 275.000], ["M9", 67.000, 281.000], ["M9", 114.000, 19.000], ["M9", 114.000, 25.000], ["M9", 114.000, 31.000], ["M9", 117.000, 19.000], ["M9", 117.000, 25.000], ["M9", 117.000, 31.000], ["M9", 114.000, 119.000], ["M9", 114.000, 125.000], ["M9", 114.000, 131.000], ["M9", 117.000, 119.000], ["M9", 117.000, 125.000], ["M9", 117.000, 131.000], ["M9", 114.000, 219.000], ["M9", 114.000, 225.000], ["M9", 114.000, 231.000], ["M9", 117.000, 219.000], ["M9", 117.000, 225.000], ["M9", 117.000, 231.000], ["M9", 164.000, 69.000], ["M9", 164.000, 75.000], ["M9", 164.000, 81.000], ["M9", 167.000, 69.000], ["M9", 167.000, 75.000], ["M9", 167.000, 81.000], ["M9", 164.000, 169.000], ["M9", 164.000, 175.000], ["M9", 164.000, 181.000], ["M9", 167.000, 169.000], ["M9", 167.000, 175.000], ["M9", 167.000, 181.000], ["M9", 164.000, 269.000], ["M9", 164.000, 275.000], ["M9", 164.000, 281.000], ["M9", 167.000, 269.000], ["M9", 167.000, 275.000], ["M9", 167.000, 281.000], ["M9", 214.000, 19.000], ["M9", 214.000, 25.000], ["M9", 214.000, 31.000], ["M9", 217.000, 19.000], ["M9", 217.000, 25.000], ["M9", 217.000, 31.000], ["M9", 214.000, 119.000], ["M9", 214.000, 125.000], ["M9", 214.000, 131.000], ["M9", 217.000, 119.000], ["M9", 217.000, 125.000], ["M9", 217.000, 131.000], ["M9", 214.000, 219.000], ["M9", 214.000, 225.000], ["M9", 214.000, 231.000], ["M9", 217.000, 219.000], ["M9", 217.000, 225.000], ["M9", 217.000, 231.000], ["M9", 264.000, 69.000], ["M9", 264.000, 75.000], ["M9", 264.000, 81.000], ["M9", 267.000, 69.000], ["M9", 267.000, 75.000], ["M9", 267.000, 81.000], ["M9", 264.000, 169.000], ["M9", 264.000, 175.000], ["M9", 264.000, 181.000], ["M9", 267.000, 169.000], ["M9", 267.000, 175.000], ["M9", 267.000, 181.000], ["M9", 264.000, 269.000], ["M9", 264.000, 275.000], ["M9", 264.000, 281.000], ["M9", 267.000, 269.000], ["M9", 267.000, 275.000], ["M9", 267.000, 281.000], ["M9", 314.000, 19.000], ["M9", 314.000, 25.000], ["M9", 314.000, 31.000], ["M9", 317.000, 19.000], ["M9", 317.000, 25.000], ["M9", 317.000, 31.000], ["M9", 314.000, 119.000], ["M9", 314.000, 125.000], ["M9", 314.000, 131.000], ["M9", 317.000, 119.000], ["M9", 317.000, 125.000], ["M9", 317.000, 131.000], ["M9", 314.000, 219.000], ["M9", 314.000, 225.000], ["M9", 314.000, 231.000], ["M9", 317.000, 219.000], ["M9", 317.000, 225.000], ["M9", 317.000, 231.000], ["M9", 364.000, 69.000], ["M9", 364.000, 75.000], ["M9", 364.000, 81.000], ["M9", 367.000, 69.000], ["M9", 367.000, 75.000], ["M9", 367.000, 81.000], ["M9", 364.000, 169.000], ["M9", 364.000, 175.000], ["M9", 364.000, 181.000], ["M9", 367.000, 169.000], ["M9", 367.000, 175.000], ["M9", 367.000, 181.000], ["M9", 364.000, 269.000], ["M9", 364.000, 275.000], ["M9", 364.000, 281.000], ["M9", 367.000, 269.000], ["M9", 367.000, 275.000], ["M9", 367.000, 281.000], ["M9", 414.000, 19.000], ["M9", 414.000, 25.000], ["M9", 414.000, 31.000], ["M9", 417.000, 19.000], ["M9", 417.000, 25.000], ["M9", 417.000, 31.000], ["M9", 414.000, 119.000], ["M9", 414.000, 125.000], ["M9", 414.000, 131.000], ["M9", 417.000, 119.000], ["M9", 417.000, 125.000], ["M9", 417.000, 131.000], ["M9", 414.000, 219.000], ["M9", 414.000, 225.000], ["M9", 414.000, 231.000], ["M9", 417.000, 219.000], ["M9", 417.000, 225.000], ["M9", 417.000, 231.000], ["M9", 464.000, 69.000], ["M9", 464.000, 75.000], ["M9", 464.000, 81.000], ["M9", 467.000, 69.000], ["M9", 467.000, 75.000], ["M9", 467.000, 81.000], ["M9", 464.000, 169.000], ["M9", 464.000, 175.000], ["M9", 464.000, 181.000], ["M9", 467.000, 169.000], ["M9", 467.000, 175.000], ["M9", 467.000, 181.000], ["M9", 464.000, 269.000], ["M9", 464.000, 275.000], ["M9", 464.000, 281.000], ["M9", 467.000, 269.000], ["M9", 467.000, 275.000], ["M9", 467.000, 281.000], ["M9", 514.000, 19.000], ["M9", 514.000, 25.000], ["M9", 514.000, 31.000], ["M9", 517.000, 19.000], ["M9", 517.000, 25.000], ["M9", 517.000, 31.000], ["M9", 514.000, 119.000], ["M9", 514.000, 125.000], ["M9", 514.000, 131.000], ["M9", 517.000, 119.000], ["M9", 517.000, 125.000], ["M9", 517.000, 131.000], ["M9", 514.000, 219.000], ["M9", 514.000, 225.000], ["M9", 514.000, 231.000], ["M9", 517.000, 219.000], ["M9", 517.000, 225.000], ["M9", 517.000, 231.000], ["M9", 564.000, 69.000], ["M9", 564.000, 75.000], ["M9", 564.000, 81.000], ["M9", 567.000, 69.000], ["M9", 567.000, 75.000], ["M9", 567.000, 81.000], ["M9", 564.000, 169.000], ["M9", 564.000, 175.000], ["M9", 564.000, 181.000], ["M9", 567.000, 169.000], ["M9", 567.000, 175.000], ["M9", 567.000, 181.000], ["M9", 564.000, 269.000], ["M9", 564.000, 275.000], ["M9", 564.000, 281.000], ["M9", 567.000, 269.000], ["M9", 567.000, 275.000], ["M9", 567.000, 281.000], ["M9", 614.000, 19.000], ["M9", 614.000, 25.000], ["M9", 614.000, 31.000], ["M9", 617.000, 19.000], ["M9", 617.000, 25.000], ["M9", 617.000, 31.000], ["M9", 614.000, 119.000], ["M9", 614.000, 125.000], ["M9", 614.000, 131.000], ["M9", 617.000, 119.000], ["M9", 617.000, 125.000], ["M9", 617.000, 131.000], ["M9", 614.000, 219.000], ["M9", 614.000, 225.000], ["M9", 614.000, 231.000], ["M9", 617.000, 219.000], ["M9", 617.000, 225.000], ["M9", 617.000, 231.000], ["M9", 664.000, 69.000], ["M9", 664.000, 75.000], ["M9", 664.000, 81.000], ["M9", 667.000, 69.000], ["M9", 667.000, 75.000], ["M9", 667.000, 81.000], ["M9", 664.000, 169.000], ["M9", 664.000, 175.000], ["M9", 664.000, 181.000], ["M9", 667.000, 169.000], ["M9", 667.000, 175.000], ["M9", 667.000, 181.000], ["M9", 664.000, 269.000], ["M9", 664.000, 275.000], ["M9", 664.000, 281.000], ["M9", 667.000, 269.000], ["M9", 667.000, 275.000], ["M9", 667.000, 281.000]]
-sources.VSS = [["M9", 6.000, 69.000], ["M9", 6.000, 75.000], ["M9", 6.000, 81.000], ["M9", 9.000, 69.000], ["M9", 9.000, 75.000], ["M9", 9.000, 81.000], ["M9", 6.000, 169.000], ["M9", 6.000, 175.000], ["M9", 6.000, 181.000], ["M9", 9.000, 169.000], ["M9", 9.000, 175.000], ["M9", 9.000, 181.000], ["M9", 6.000, 269.000], ["M9", 6.000, 275.000], ["M9", 6.000, 281.000], ["M9", 9.000, 269.000], ["M9", 9.000, 275.000], ["M9", 9.000, 281.000], ["M9", 56.000, 19.000], ["M9", 56.000, 25.000], ["M9", 56.000, 31.000], ["M9", 59.000, 19.000], ["M9", 59.000, 25.000], ["M9", 59.000, 31.000], ["M9", 56.000, 119.000], ["M9", 56.000, 125.000], ["M9", 56.000, 131.000], ["M9", 59.000, 119.000], ["M9", 59.000, 125.000], ["M9", 59.000, 131.000], ["M9", 56.000, 219.000], ["M9", 56.000, 225.000], ["M9", 56.000, 231.000], ["M9", 59.000, 219.000], ["M9", 59.000, 225.000], ["M9", 59.000, 231.000], ["M9", 106.000, 69.000], ["M9", 106.000, 75.000], ["M9", 106.000, 81.000], ["M9", 109.000, 69.000], ["M9", 109.000, 75.000], ["M9", 109.000, 81.000], ["M9", 106.000, 169.000], ["M9", 106.000, 175.000], ["M9", 106.000, 181.000], ["M9", 109.000, 169.000], ["M9", 109.000, 175.000], ["M9", 109.000, 181.000], ["M9", 106.000, 269.000], ["M9", 106.000, 275.000], ["M9", 106.000, 281.000], ["M9", 109.000, 269.000], ["M9", 109.000, 275.000], ["M9", 109.000, 281.000], ["M9", 156.000, 19.000], ["M9", 156.000, 25.000], ["M9", 156.000, 31.000], ["M9", 159.000, 19.000], ["M9", 159.000, 25.000], ["M9", 159.000, 31.000], ["M9", 156.000, 119.000], ["M9", 156.000, 125.000], ["M9", 156.000, 131.000], ["M9", 159.000, 119.000], ["M9", 159.000, 125.000], ["M9", 159.000, 131.000], ["M9", 156.000, 219.000], ["M9", 156.000, 225.000], ["M9", 156.000, 231.000], ["M9", 159.000, 219.000], ["M9", 159.000, 225.000], ["M9", 159.000, 231.000], ["M9", 206.000, 69.000], ["M9", 206.000, 75.000], ["M9", 206.000, 81.000], ["M9", 209.000, 69.000], ["M9", 209.000, 75.000], ["M9", 209.000, 81.000], ["M9", 206.000, 169.000], ["M9", 206.000, 175.000], ["M9", 206.000, 181.000], ["M9", 209.000, 169.000], ["M9", 209.000, 175.000], ["M9", 209.000, 181.000], ["M9", 206.000, 269.000], ["M9", 206.000, 275.000], ["M9", 206.000, 281.000], ["M9", 209.000, 269.000], ["M9", 209.000, 275.000], ["M9", 209.000, 281.000], ["M9", 256.000, 19.000], ["M9", 256.000, 25.000], ["M9", 256.000, 31.000], ["M9", 259.000, 19.000], ["M9", 259.000, 25.000], ["M9", 259.000, 31.000], ["M9", 256.000, 119.000], ["M9", 256.000, 125.000], ["M9", 256.000, 131.000], ["M9", 259.000, 119.000], ["M9", 259.000, 125.000], ["M9", 259.000, 131.000], ["M9", 256.000, 219.000], ["M9", 256.000, 225.000], ["M9", 256.000, 231.000], ["M9", 259.000, 219.000], ["M9", 259.000, 225.000], ["M9", 259.000, 231.000], ["M9", 306.000, 69.000], ["M9", 306.000, 75.000], ["M9", 306.000, 81.000], ["M9", 309.000, 69.000], ["M9", 309.000, 75.000], ["M9", 309.000, 81.000], ["M9", 306.000, 169.000], ["M9", 306.000, 175.000], ["M9", 306.000, 181.000], ["M9", 309.000, 169.000], ["M9", 309.000, 175.000], ["M9", 309.000, 181.000], ["M9", 306.000, 269.000], ["M9", 306.000, 275.000], ["M9", 306.000, 281.000], ["M9", 309.000, 269.000], ["M9", 309.000, 275.000], ["M9", 309.000, 281.000], ["M9", 356.000, 19.000], ["M9", 356.000, 25.000], ["M9", 356.000, 31.000], ["M9", 359.000, 19.000], ["M9", 359.000, 25.000], ["M9", 359.000, 31.000], ["M9", 356.000, 119.000], ["M9", 356.000, 125.000], ["M9", 356.000, 131.000], ["M9", 359.000, 119.000], ["M9", 359.000, 125.000], ["M9", 359.000, 131.000], ["M9", 356.000, 219.000], ["M9", 356.000, 225.000], ["M9", 356.000, 231.000], ["M9", 359.000, 219.000], ["M9", 359.000, 225.000], ["M9", 359.000, 231.000], ["M9", 406.000, 69.000], ["M9", 406.000, 75.000], ["M9", 406.000, 81.000], ["M9", 409.000, 69.000], ["M9", 409.000, 75.000], ["M9", 409.000, 81.000], ["M9", 406.000, 169.000], ["M9", 406.000, 175.000], ["M9", 406.000, 181.000], ["M9", 409.000, 169.000], ["M9", 409.000, 175.000], ["M9", 409.000, 181.000], ["M9", 406.000, 269.000], ["M9", 406.000, 275.000], ["M9", 406.000, 281.000], ["M9", 409.000, 269.000], ["M9", 409.000, 275.000], ["M9", 409.000, 281.000], ["M9", 456.000, 19.000], ["M9", 456.000, 25.000], ["M9", 456.000, 31.000], ["M9", 459.000, 19.000], ["M9", 459.000, 25.000], ["M9", 459.000, 31.000], ["M9", 456.000, 119.000], ["M9", 456.000, 125.000], ["M9", 456.000, 131.000], ["M9", 459.000, 119.000], ["M9", 459.000, 125.000], ["M9", 459.000, 131.000], ["M9", 456.000, 219.000], ["M9", 456.000, 225.000], ["M9", 456.000, 231.000], ["M9", 459.000, 219.000], ["M9", 459.000, 225.000], ["M9", 459.000, 231.000], ["M9", 506.000, 69.000], ["M9", 506.000, 75.000], ["M9", 506.000, 81.000], ["M9", 509.000, 69.000], ["M9", 509.000, 75.000], ["M9", 509.000, 81.000], ["M9", 506.000, 169.000], ["M9", 506.000, 175.000], ["M9", 506.000, 181.000], ["M9", 509.000, 169.000], ["M9", 509.000, 175.000], ["M9", 509.000, 181.000], ["M9", 506.000, 269.000], ["M9", 506.000, 275.000], ["M9", 506.000, 281.000], ["M9", 509.000, 269.000], ["M9", 509.000, 275.000], ["M9", 509.000, 281.000], ["M9", 556.000, 19.000], ["M9", 556.000, 25.000], ["M9", 556.000, 31.000], ["M9", 559.000, 19.000], ["M9", 559.000, 25.000], ["M9", 559.000, 31.000], ["M9", 556.000, 119.000], ["M9", 556.000, 125.000], ["M9", 556.000, 131.000], ["M9", 559.000, 119.000], ["M9", 559.000, 125.000], ["M9", 559.000, 131.000], ["M9", 556.000, 219.000], ["M9", 556.000, 225.000], ["M9", 556.000, 231.000], ["M9", 559.000, 219.000], ["M9", 559.000, 225.000], ["M9", 559.000, 231.000], ["M9", 606.000, 69.000], ["M9", 606.000, 75.000], ["M9", 606.000, 81.000], ["M9", 609.000, 69.000], ["M9", 609.000, 75.000], ["M9", 609.000, 81.000], ["M9", 606.000, 169.000], ["M9", 606.000, 175.000], ["M9", 606.000, 181.000], ["M9", 609.000, 169.000], ["M9", 609.000, 175.000], ["M9", 609.000, 181.000], ["M9", 606.000, 269.000], ["M9", 606.000, 275.000], ["M9", 606.000, 281.000], ["M9", 609.000, 269.000], ["M9", 609.000, 275.000], ["M9", 609.000, 281.000], ["M9", 656.000, 19.000], ["M9", 656.000, 25.000], ["M9", 656.000, 31.000], ["M9", 659.000, 19.000], ["M9", 659.000, 25.000], ["M9", 659.000, 31.000], ["M9", 656.000, 119.000], ["M9", 656.000, 125.000], ["M9", 656.000, 131.000], ["M9", 659.000, 119.000], ["M9", 659.000, 125.000], ["M9", 659.000, 131.000], ["M9", 656.000, 219.000], ["M9", 656.000, 225.000], ["M9", 656.000, 231.000], ["M9", 659.000, 219.000], ["M9", 659.000, 225.000], ["M9", 659.000, 231.000]]
+mode = "$power_mode"
+workload = "$workload"
+sources.VDD = [["M9", 13.500, 19.000], ["M9", 13.500, 25.000], ["M9", 13.500, 31.000], ["M9", 17.500, 19.000], ["M9", 17.500, 25.000], ["M9", 17.500, 31.000], ["M9", 13.500, 119.000], ["M9", 13.500, 125.000], ["M9", 13.500, 131.000], ["M9", 17.500, 119.000], ["M9", 17.500, 125.000], ["M9", 17.500, 131.000], ["M9", 13.500, 219.000], ["M9", 13.500, 225.000], ["M9", 13.500, 231.000], ["M9", 17.500, 219.000], ["M9", 17.500, 225.000], ["M9", 17.500, 231.000], ["M9", 63.500, 69.000], ["M9", 63.500, 75.000], ["M9", 63.500, 81.000], ["M9", 67.500, 69.000], ["M9", 67.500, 75.000], ["M9", 67.500, 81.000], ["M9", 63.500, 169.000], ["M9", 63.500, 175.000], ["M9", 63.500, 181.000], ["M9", 67.500, 169.000], ["M9", 67.500, 175.000], ["M9", 67.500, 181.000], ["M9", 63.500, 269.000], ["M9", 63.500, 275.000], ["M9", 63.500, 281.000], ["M9", 67.500, 269.000], ["M9", 67.500, 275.000], ["M9", 67.500, 281.000], ["M9", 113.500, 19.000], ["M9", 113.500, 25.000], ["M9", 113.500, 31.000], ["M9", 117.500, 19.000], ["M9", 117.500, 25.000], ["M9", 117.500, 31.000], ["M9", 113.500, 119.000], ["M9", 113.500, 125.000], ["M9", 113.500, 131.000], ["M9", 117.500, 119.000], ["M9", 117.500, 125.000], ["M9", 117.500, 131.000], ["M9", 113.500, 219.000], ["M9", 113.500, 225.000], ["M9", 113.500, 231.000], ["M9", 117.500, 219.000], ["M9", 117.500, 225.000], ["M9", 117.500, 231.000], ["M9", 163.500, 69.000], ["M9", 163.500, 75.000], ["M9", 163.500, 81.000], ["M9", 167.500, 69.000], ["M9", 167.500, 75.000], ["M9", 167.500, 81.000], ["M9", 163.500, 169.000], ["M9", 163.500, 175.000], ["M9", 163.500, 181.000], ["M9", 167.500, 169.000], ["M9", 167.500, 175.000], ["M9", 167.500, 181.000], ["M9", 163.500, 269.000], ["M9", 163.500, 275.000], ["M9", 163.500, 281.000], ["M9", 167.500, 269.000], ["M9", 167.500, 275.000], ["M9", 167.500, 281.000], ["M9", 213.500, 19.000], ["M9", 213.500, 25.000], ["M9", 213.500, 31.000], ["M9", 217.500, 19.000], ["M9", 217.500, 25.000], ["M9", 217.500, 31.000], ["M9", 213.500, 119.000], ["M9", 213.500, 125.000], ["M9", 213.500, 131.000], ["M9", 217.500, 119.000], ["M9", 217.500, 125.000], ["M9", 217.500, 131.000], ["M9", 213.500, 219.000], ["M9", 213.500, 225.000], ["M9", 213.500, 231.000], ["M9", 217.500, 219.000], ["M9", 217.500, 225.000], ["M9", 217.500, 231.000], ["M9", 263.500, 69.000], ["M9", 263.500, 75.000], ["M9", 263.500, 81.000], ["M9", 267.500, 69.000], ["M9", 267.500, 75.000], ["M9", 267.500, 81.000], ["M9", 263.500, 169.000], ["M9", 263.500, 175.000], ["M9", 263.500, 181.000], ["M9", 267.500, 169.000], ["M9", 267.500, 175.000], ["M9", 267.500, 181.000], ["M9", 263.500, 269.000], ["M9", 263.500, 275.000], ["M9", 263.500, 281.000], ["M9", 267.500, 269.000], ["M9", 267.500, 275.000], ["M9", 267.500, 281.000], ["M9", 313.500, 19.000], ["M9", 313.500, 25.000], ["M9", 313.500, 31.000], ["M9", 317.500, 19.000], ["M9", 317.500, 25.000], ["M9", 317.500, 31.000], ["M9", 313.500, 119.000], ["M9", 313.500, 125.000], ["M9", 313.500, 131.000], ["M9", 317.500, 119.000], ["M9", 317.500, 125.000], ["M9", 317.500, 131.000], ["M9", 313.500, 219.000], ["M9", 313.500, 225.000], ["M9", 313.500, 231.000], ["M9", 317.500, 219.000], ["M9", 317.500, 225.000], ["M9", 317.500, 231.000], ["M9", 363.500, 69.000], ["M9", 363.500, 75.000], ["M9", 363.500, 81.000], ["M9", 367.500, 69.000], ["M9", 367.500, 75.000], ["M9", 367.500, 81.000], ["M9", 363.500, 169.000], ["M9", 363.500, 175.000], ["M9", 363.500, 181.000], ["M9", 367.500, 169.000], ["M9", 367.500, 175.000], ["M9", 367.500, 181.000], ["M9", 363.500, 269.000], ["M9", 363.500, 275.000], ["M9", 363.500, 281.000], ["M9", 367.500, 269.000], ["M9", 367.500, 275.000], ["M9", 367.500, 281.000], ["M9", 413.500, 19.000], ["M9", 413.500, 25.000], ["M9", 413.500, 31.000], ["M9", 417.500, 19.000], ["M9", 417.500, 25.000], ["M9", 417.500, 31.000], ["M9", 413.500, 119.000], ["M9", 413.500, 125.000], ["M9", 413.500, 131.000], ["M9", 417.500, 119.000], ["M9", 417.500, 125.000], ["M9", 417.500, 131.000], ["M9", 413.500, 219.000], ["M9", 413.500, 225.000], ["M9", 413.500, 231.000], ["M9", 417.500, 219.000], ["M9", 417.500, 225.000], ["M9", 417.500, 231.000], ["M9", 463.500, 69.000], ["M9", 463.500, 75.000], ["M9", 463.500, 81.000], ["M9", 467.500, 69.000], ["M9", 467.500, 75.000], ["M9", 467.500, 81.000], ["M9", 463.500, 169.000], ["M9", 463.500, 175.000], ["M9", 463.500, 181.000], ["M9", 467.500, 169.000], ["M9", 467.500, 175.000], ["M9", 467.500, 181.000], ["M9", 463.500, 269.000], ["M9", 463.500, 275.000], ["M9", 463.500, 281.000], ["M9", 467.500, 269.000], ["M9", 467.500, 275.000], ["M9", 467.500, 281.000], ["M9", 513.500, 19.000], ["M9", 513.500, 25.000], ["M9", 513.500, 31.000], ["M9", 517.500, 19.000], ["M9", 517.500, 25.000], ["M9", 517.500, 31.000], ["M9", 513.500, 119.000], ["M9", 513.500, 125.000], ["M9", 513.500, 131.000], ["M9", 517.500, 119.000], ["M9", 517.500, 125.000], ["M9", 517.500, 131.000], ["M9", 513.500, 219.000], ["M9", 513.500, 225.000], ["M9", 513.500, 231.000], ["M9", 517.500, 219.000], ["M9", 517.500, 225.000], ["M9", 517.500, 231.000], ["M9", 563.500, 69.000], ["M9", 563.500, 75.000], ["M9", 563.500, 81.000], ["M9", 567.500, 69.000], ["M9", 567.500, 75.000], ["M9", 567.500, 81.000], ["M9", 563.500, 169.000], ["M9", 563.500, 175.000], ["M9", 563.500, 181.000], ["M9", 567.500, 169.000], ["M9", 567.500, 175.000], ["M9", 567.500, 181.000], ["M9", 563.500, 269.000], ["M9", 563.500, 275.000], ["M9", 563.500, 281.000], ["M9", 567.500, 269.000], ["M9", 567.500, 275.000], ["M9", 567.500, 281.000], ["M9", 613.500, 19.000], ["M9", 613.500, 25.000], ["M9", 613.500, 31.000], ["M9", 617.500, 19.000], ["M9", 617.500, 25.000], ["M9", 617.500, 31.000], ["M9", 613.500, 119.000], ["M9", 613.500, 125.000], ["M9", 613.500, 131.000], ["M9", 617.500, 119.000], ["M9", 617.500, 125.000], ["M9", 617.500, 131.000], ["M9", 613.500, 219.000], ["M9", 613.500, 225.000], ["M9", 613.500, 231.000], ["M9", 617.500, 219.000], ["M9", 617.500, 225.000], ["M9", 617.500, 231.000], ["M9", 663.500, 69.000], ["M9", 663.500, 75.000], ["M9", 663.500, 81.000], ["M9", 667.500, 69.000], ["M9", 667.500, 75.000], ["M9", 667.500, 81.000], ["M9", 663.500, 169.000], ["M9", 663.500, 175.000], ["M9", 663.500, 181.000], ["M9", 667.500, 169.000], ["M9", 667.500, 175.000], ["M9", 667.500, 181.000], ["M9", 663.500, 269.000], ["M9", 663.500, 275.000], ["M9", 663.500, 281.000], ["M9", 667.500, 269.000], ["M9", 667.500, 275.000], ["M9", 667.500, 281.000]]
+sources.VSS = [["M9", 3.500, 69.000], ["M9", 3.500, 75.000], ["M9", 3.500, 81.000], ["M9", 7.500, 69.000], ["M9", 7.500, 75.000], ["M9", 7.500, 81.000], ["M9", 3.500, 169.000], ["M9", 3.500, 175.000], ["M9", 3.500, 181.000], ["M9", 7.500, 169.000], ["M9", 7.500, 175.000], ["M9", 7.500, 181.000], ["M9", 3.500, 269.000], ["M9", 3.500, 275.000], ["M9", 3.500, 281.000], ["M9", 7.500, 269.000], ["M9", 7.500, 275.000], ["M9", 7.500, 281.000], ["M9", 53.500, 19.000], ["M9", 53.500, 25.000], ["M9", 53.500, 31.000], ["M9", 57.500, 19.000], ["M9", 57.500, 25.000], ["M9", 57.500, 31.000], ["M9", 53.500, 119.000], ["M9", 53.500, 125.000], ["M9", 53.500, 131.000], ["M9", 57.500, 119.000], ["M9", 57.500, 125.000], ["M9", 57.500, 131.000], ["M9", 53.500, 219.000], ["M9", 53.500, 225.000], ["M9", 53.500, 231.000], ["M9", 57.500, 219.000], ["M9", 57.500, 225.000], ["M9", 57.500, 231.000], ["M9", 103.500, 69.000], ["M9", 103.500, 75.000], ["M9", 103.500, 81.000], ["M9", 107.500, 69.000], ["M9", 107.500, 75.000], ["M9", 107.500, 81.000], ["M9", 103.500, 169.000], ["M9", 103.500, 175.000], ["M9", 103.500, 181.000], ["M9", 107.500, 169.000], ["M9", 107.500, 175.000], ["M9", 107.500, 181.000], ["M9", 103.500, 269.000], ["M9", 103.500, 275.000], ["M9", 103.500, 281.000], ["M9", 107.500, 269.000], ["M9", 107.500, 275.000], ["M9", 107.500, 281.000], ["M9", 153.500, 19.000], ["M9", 153.500, 25.000], ["M9", 153.500, 31.000], ["M9", 157.500, 19.000], ["M9", 157.500, 25.000], ["M9", 157.500, 31.000], ["M9", 153.500, 119.000], ["M9", 153.500, 125.000], ["M9", 153.500, 131.000], ["M9", 157.500, 119.000], ["M9", 157.500, 125.000], ["M9", 157.500, 131.000], ["M9", 153.500, 219.000], ["M9", 153.500, 225.000], ["M9", 153.500, 231.000], ["M9", 157.500, 219.000], ["M9", 157.500, 225.000], ["M9", 157.500, 231.000], ["M9", 203.500, 69.000], ["M9", 203.500, 75.000], ["M9", 203.500, 81.000], ["M9", 207.500, 69.000], ["M9", 207.500, 75.000], ["M9", 207.500, 81.000], ["M9", 203.500, 169.000], ["M9", 203.500, 175.000], ["M9", 203.500, 181.000], ["M9", 207.500, 169.000], ["M9", 207.500, 175.000], ["M9", 207.500, 181.000], ["M9", 203.500, 269.000], ["M9", 203.500, 275.000], ["M9", 203.500, 281.000], ["M9", 207.500, 269.000], ["M9", 207.500, 275.000], ["M9", 207.500, 281.000], ["M9", 253.500, 19.000], ["M9", 253.500, 25.000], ["M9", 253.500, 31.000], ["M9", 257.500, 19.000], ["M9", 257.500, 25.000], ["M9", 257.500, 31.000], ["M9", 253.500, 119.000], ["M9", 253.500, 125.000], ["M9", 253.500, 131.000], ["M9", 257.500, 119.000], ["M9", 257.500, 125.000], ["M9", 257.500, 131.000], ["M9", 253.500, 219.000], ["M9", 253.500, 225.000], ["M9", 253.500, 231.000], ["M9", 257.500, 219.000], ["M9", 257.500, 225.000], ["M9", 257.500, 231.000], ["M9", 303.500, 69.000], ["M9", 303.500, 75.000], ["M9", 303.500, 81.000], ["M9", 307.500, 69.000], ["M9", 307.500, 75.000], ["M9", 307.500, 81.000], ["M9", 303.500, 169.000], ["M9", 303.500, 175.000], ["M9", 303.500, 181.000], ["M9", 307.500, 169.000], ["M9", 307.500, 175.000], ["M9", 307.500, 181.000], ["M9", 303.500, 269.000], ["M9", 303.500, 275.000], ["M9", 303.500, 281.000], ["M9", 307.500, 269.000], ["M9", 307.500, 275.000], ["M9", 307.500, 281.000], ["M9", 353.500, 19.000], ["M9", 353.500, 25.000], ["M9", 353.500, 31.000], ["M9", 357.500, 19.000], ["M9", 357.500, 25.000], ["M9", 357.500, 31.000], ["M9", 353.500, 119.000], ["M9", 353.500, 125.000], ["M9", 353.500, 131.000], ["M9", 357.500, 119.000], ["M9", 357.500, 125.000], ["M9", 357.500, 131.000], ["M9", 353.500, 219.000], ["M9", 353.500, 225.000], ["M9", 353.500, 231.000], ["M9", 357.500, 219.000], ["M9", 357.500, 225.000], ["M9", 357.500, 231.000], ["M9", 403.500, 69.000], ["M9", 403.500, 75.000], ["M9", 403.500, 81.000], ["M9", 407.500, 69.000], ["M9", 407.500, 75.000], ["M9", 407.500, 81.000], ["M9", 403.500, 169.000], ["M9", 403.500, 175.000], ["M9", 403.500, 181.000], ["M9", 407.500, 169.000], ["M9", 407.500, 175.000], ["M9", 407.500, 181.000], ["M9", 403.500, 269.000], ["M9", 403.500, 275.000], ["M9", 403.500, 281.000], ["M9", 407.500, 269.000], ["M9", 407.500, 275.000], ["M9", 407.500, 281.000], ["M9", 453.500, 19.000], ["M9", 453.500, 25.000], ["M9", 453.500, 31.000], ["M9", 457.500, 19.000], ["M9", 457.500, 25.000], ["M9", 457.500, 31.000], ["M9", 453.500, 119.000], ["M9", 453.500, 125.000], ["M9", 453.500, 131.000], ["M9", 457.500, 119.000], ["M9", 457.500, 125.000], ["M9", 457.500, 131.000], ["M9", 453.500, 219.000], ["M9", 453.500, 225.000], ["M9", 453.500, 231.000], ["M9", 457.500, 219.000], ["M9", 457.500, 225.000], ["M9", 457.500, 231.000], ["M9", 503.500, 69.000], ["M9", 503.500, 75.000], ["M9", 503.500, 81.000], ["M9", 507.500, 69.000], ["M9", 507.500, 75.000], ["M9", 507.500, 81.000], ["M9", 503.500, 169.000], ["M9", 503.500, 175.000], ["M9", 503.500, 181.000], ["M9", 507.500, 169.000], ["M9", 507.500, 175.000], ["M9", 507.500, 181.000], ["M9", 503.500, 269.000], ["M9", 503.500, 275.000], ["M9", 503.500, 281.000], ["M9", 507.500, 269.000], ["M9", 507.500, 275.000], ["M9", 507.500, 281.000], ["M9", 553.500, 19.000], ["M9", 553.500, 25.000], ["M9", 553.500, 31.000], ["M9", 557.500, 19.000], ["M9", 557.500, 25.000], ["M9", 557.500, 31.000], ["M9", 553.500, 119.000], ["M9", 553.500, 125.000], ["M9", 553.500, 131.000], ["M9", 557.500, 119.000], ["M9", 557.500, 125.000], ["M9", 557.500, 131.000], ["M9", 553.500, 219.000], ["M9", 553.500, 225.000], ["M9", 553.500, 231.000], ["M9", 557.500, 219.000], ["M9", 557.500, 225.000], ["M9", 557.500, 231.000], ["M9", 603.500, 69.000], ["M9", 603.500, 75.000], ["M9", 603.500, 81.000], ["M9", 607.500, 69.000], ["M9", 607.500, 75.000], ["M9", 607.500, 81.000], ["M9", 603.500, 169.000], ["M9", 603.500, 175.000], ["M9", 603.500, 181.000], ["M9", 607.500, 169.000], ["M9", 607.500, 175.000], ["M9", 607.500, 181.000], ["M9", 603.500, 269.000], ["M9", 603.500, 275.000], ["M9", 603.500, 281.000], ["M9", 607.500, 269.000], ["M9", 607.500, 275.000], ["M9", 607.500, 281.000], ["M9", 653.500, 19.000], ["M9", 653.500, 25.000], ["M9", 653.500, 31.000], ["M9", 657.500, 19.000], ["M9", 657.500, 25.000], ["M9", 657.500, 31.000], ["M9", 653.500, 119.000], ["M9", 653.500, 125.000], ["M9", 653.500, 131.000], ["M9", 657.500, 119.000], ["M9", 657.500, 125.000], ["M9", 657.500, 131.000], ["M9", 653.500, 219.000], ["M9", 653.500, 225.000], ["M9", 653.500, 231.000], ["M9", 657.500, 219.000], ["M9", 657.500, 225.000], ["M9", 657.500, 231.000]]

@@ -91,7 +91,8 @@ if {$::env(ECO_STEP) eq "capture"} {
 } elseif {$::env(ECO_STEP) eq "setup"} {
   # Repair setup against the port budgets' reference of a session of one corner
   # A larger margin here, where FF is not loaded, resized cells on paths that
-  # then missed hold at FF by up to 10 ps.
+  # then missed hold at FF by up to 10 ps, and repairing setup here ahead of
+  # the repair at both corners left 40 ps to mend.
   repair_timing -setup -setup_margin 2
   report_slack "after setup repair"
 } else {
