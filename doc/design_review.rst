@@ -90,9 +90,9 @@ are scripts of the project that do not exist yet. They are listed in
        3% at 1.25 times the power). M8 and M9 are wide under the bumps, each
        bump has several source points, and the drop is estimated at placement
        before the grid is kept.
-     - Sign-off ``ir`` at both levels on the functional workload. IR for both
-       workloads, shift included, and the placement estimate recorded in runs/
-       (*planned*).
+     - Sign-off ``ir`` at both levels on the functional workload, and on the
+       shift workload as the variant ``-shift`` (``make signoff``). Placement
+       estimates in runs/top-p14 and part-p09.
    * - R8
      - The top's 10 SRAMs have 992 inputs that need about 50 ps of hold. At
        five buffers a pin that is 362 um2, over 7% of the top's own cell area
@@ -102,8 +102,9 @@ are scripts of the project that do not exist yet. They are listed in
        and HB delay cells are allowed. The 7% applies to the whole block's cell
        area and is reported for each level and by cause.
      - Hold cells by cause in ``make partition-route-report`` and
-       ``make top-route-report`` (runs part-r02 and top-r01). Sign-off
-       ``timing`` (hold at FF).
+       ``make top-route-report``, judged for the whole block by
+       ``make routed-check`` (runs part-r03 and top-r02). Sign-off ``slack``
+       (hold at FF).
    * - R9
      - With synchronous-reset flops, a registered ``ing_ready`` (or
        ``cw_tvalid``, ``gl_tvalid``) is still 1 at the edge where the logic
@@ -122,8 +123,8 @@ are scripts of the project that do not exist yet. They are listed in
      - With ``test_mode`` high, the ring domain is clocked from a point of the
        top's core tree with matching latency. Phase 0 is measured over the top's
        core and ring flops and partition 0.
-     - Shift-phase spacing and skew script at SS and FF (*planned*). Sign-off
-       ``timing`` in capture mode.
+     - ``make flat-timing``: skew of each phase and spacing of adjacent phases
+       at the flops, at SS and FF. Sign-off ``slack`` in capture mode.
    * - R11
      - The outline at 62% counted only the synthesized cells. Scan flops add
        about 800 um2 and SRAM hold buffers about 400 um2, so the first placement
@@ -132,7 +133,8 @@ are scripts of the project that do not exist yet. They are listed in
      - The outline is about 154 by 232 um, sized with scan, hold and repair
        allowances and sized again from the scan netlist. 62% is judged after
        routing.
-     - ``make check-floorplan`` (utilization)
+     - ``make check-floorplan`` (utilization at placement) and
+       ``make routed-check`` (after routing)
    * - R12
      - ``fakeram7_64x256`` ships an empty model, so the gather stream is unknown
        in netlist simulation. The other kit models drive unknown read data on
@@ -202,13 +204,16 @@ Item                                                     State
 =======================================================  ===========================================
 assertions in ``ecr_shift_divider``                      exist
 ``tests/unit/ecr_shift_divider_tb.sv``                   exists, run by ``make unit``
-sign-off checks (``timing``, ``ir``, ``crossings``,      exist in the installed command; function and
-``gatesim``, ``size``)                                   early checks run in CI, the rest not yet run
+sign-off checks (``slack``, ``ir``, ``crossings``,       run in full at both levels (runs part-r03 and
+``gatesim``, ``size``)                                   top-r03); function and early checks in CI
 bench runs (``test=workload`` to ``test=shift``)         exist, run in CI
 ``make check-floorplan``                                 exists, run in CI at both levels
-shift simulation of all 40 chains                        exists on the placed netlists, run in CI
-shift-phase spacing and skew script                      planned
-hold-buffer report by cause                              exists in the routed reports, outside CI
-IR for both workloads                                    planned; placement estimates in runs/
+shift simulation of all 40 chains                        on the placed netlists in CI, on the final
+                                                         netlists in ``make signoff``
+shift-phase spacing and skew script                      ``make flat-timing``, in ``make signoff``
+hold-buffer report by cause                              ``make routed-check``, in CI and
+                                                         ``make signoff``
+IR for both workloads                                    sign-off ``ir``, functional and shift
+                                                         workloads, in ``make signoff``
 cell count in the runs table                             exists
 =======================================================  ===========================================

@@ -31,3 +31,6 @@ ci-part-5aff5ca,5aff5ca,partition,placement,31.6,0.0,16.4,,,61199,9567.4,"CI reh
 ci-top-5aff5ca,5aff5ca,top,placement,48.8,0.0,20.3,,,39006,6032.1,"CI rehearsal in a clean clone on the partition's views of ci-part-5aff5ca: synthesis 30,963 own cells; func and capture +48.8 ps, shift +137.3 ps, TNS 0, ideal clocks at SS; util 78.3%; SLVT 6.1%; floorplan check, shift simulation, early sign-off and equivalence pass"
 top-r01,5aff5ca+wt,top,routing,-120.7,-59817.3,-477.8,164,0,55597,7199.3,"placement of top-p14 with the partition views of part-r02; tree from the core port with insertion delays, SRAM gate copies 31-45 ps ahead at SS (23-32 at FF) on 7-10 delay buffers, partition clock pins delayed to 306-323 ps at SS; func/capture SS setup -120.7 ps on port paths (about 70 ps of derate on a 700 ps tree plus hold cells), FF setup +100.2 ps, hold +11.3/+1.7 ps SS/FF; shift hold -477.8 ps at the scan inputs of partitions 1-3 (constraints conflict with capture setup); hold cells 12.34% of cell area; SLVT 14.8%; overflow 18 tracks before repair, 164 over adjusted capacity after, all with free tracks; GDS merged; detailed route ran before global route was judged; not signed off"
 part-r02,5aff5ca+wt,partition,routing,28.7,0.0,7.0,0,0,64479,9841.9,"placement of part-p09; tree with the flow's own options (329-339 ps at SS, 481 buffers); SRAM gate copies on the root mux net with their test enable from the scan_en port buffer, 59-68 ps ahead at SS, 21-27 at FF; sign-off slack, clocks, electrical, placement, routing pass: func/capture SS setup +28.7 ps, hold +21.9/+14.0/+7.3 ps SS/TT/FF, shift hold FF +7.0 ps, clock slew 31.0 ps at TT, port skew 9.1 ps; hold cells 2.23% of cell area; util 60.6%; SLVT 6.1%; make partition-final reproduces the routed DEF"
+part-r03,1435569,partition,routing,29.9,0.0,8.1,0,0,64358,9842.5,"sign-off PASS (27 checks); placement of part-p09 on the committed RTL; SRAM clock taps BUFx4f, 5 um into the rows and 3 um below the pin (VSS drop 3.94 mV in the first full run, 3.49 with BUFx4f at the pin, 1.69 mV = 0.24% now); SRAM clocks 38-47 ps ahead at SS, 14-19 at FF; setup +29.9 ps SS, hold +8.1 ps FF in every mode; clock slew 31.1 ps TT; port skew 8.4 ps; hold cells 2.26%; util 60.6%; SLVT 6.6%; power 54.5 mW on the workload; coverage 99.1/98.4%; mutants 90%/80%"
+top-r02,d7ff005,top,routing,1.5,0.0,-5.2,,0,48976,6854.4,"placement of the committed RTL on part-r03's views; partition core_clk pins on branches from the port (253-273 ps at SS); shift phases a BUFx12f every 40 um, partition 0 matched to the top at FF by 3 delay buffers at the core mux's phase input; no repair on global routes; routed-database repair: capture at both corners, setup at SS, shift at FF and SS on scan paths and partition pins; one-corner reports: func/capture setup +1.5 ps SS, hold +6.6 ps FF; shift hold -3.1 ps FF, -5.2 ps SS on input-port paths; hold cells 10.6% of the top's cell area, 3.5% of the block's; SLVT 9.1% top, 7.2% block; util 78.9%; 0 router violations; flat timing passes (phase 0 skew 69.3 ps SS)"
+top-r03,7db3419,top,routing,,0.0,-21.3,,0,48561,6828.5,"layout of record; full sign-off: setup met in every mode and corner, hold fails on input-port paths only (func/capture FF -14.3/-15.0 ps, shift FF -21.3 ps, SS -12.4, TT -8.5), electrical, crossings, ir (VDD 1.85%, VSS 1.83%), power, gatesim, clocks, lvs pass; mutants 23/30 with the proofs killed for memory; route report: capture SS setup -3.4 ps, func FF hold -10.8 ps; hold cells 10.33% top, 3.45% block; SLVT 12.7% top, 7.6% block; util 78.9%; register latency 531.8 ps SS; 0 router violations; a second build in another folder read -1.0 ps hold and +3.4 ps setup"

@@ -2,6 +2,7 @@
 """Routed-layout check of both levels"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -63,15 +64,23 @@ def main():
     failures = []
     lines = []
 
+    def listing(name):
+        """The pending row that names an item, with * allowed"""
+        for key, reason in listed.items():
+            if fnmatch.fnmatchcase(name, key):
+                return reason
+        return None
+
     def judge(name, value, limit, passed, unit=""):
-        if passed and name in listed:
+        reason = listing(name)
+        if passed and reason is not None:
             # The top's clock tree stage does not repeat exactly from one
             # build to the next, so a listed miss may pass in another build
             verdict = "pass (listed in signoff/pending, whose row this build does not need)"
         elif passed:
             verdict = "pass"
-        elif name in listed:
-            verdict = f"open (listed: {listed[name]})"
+        elif reason is not None:
+            verdict = f"open (listed: {reason})"
         else:
             verdict = "FAIL"
             failures.append(name)

@@ -9,57 +9,61 @@ ports. It is built in ASAP7 at 1.35 GHz (740.7 ps) as four hardened partitions
 (`ecr_partition`, `u_part0` to `u_part3`, 8 SRAMs each) and a top with 10 SRAMs,
 with staggered-clock scan and memory BIST.
 
-![Placed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_placed.png)
+![Routed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_routed.png)
 
-The picture is the placed top of run ci-top-5aff5ca, drawn by `make top-image` and
-scaled down.
+The picture is the routed top of run top-r03, drawn by
+`make top-image TOP_STAGE=6_final`.
 
 ## State
 
-The RTL, the reference model, the testbench, the constraints by mode and the
-layout flow of both levels through placement are in place and run in CI. Both
-levels have also been taken through the clock tree and routing in trial runs
-outside CI. The partition's routed trial meets setup and hold in every mode
-and corner by sign-off's own slack check; the top's routed trial misses setup
-and has too many hold cells. No full sign-off run exists yet, so the design is
-**not signed off**. `signoff/pending` lists what the sign-off command still
-fails when it is run, and is empty at this commit because only the function
-checks and the early checks have run.
+Both levels are routed, streamed to GDS and run through the whole sign-off
+command. The partition is **signed off** (SIGNOFF PASS, run part-r03). The top
+is **not signed off**: its sign-off run fails hold on input-port paths and is
+otherwise clean, as listed in `signoff/pending` (run top-r03). The figures
+below come from commit 7db3419 (layout) and the runs named in the table.
 
-Figures from placement come from the CI rehearsal of commit 5aff5ca (runs
-ci-part-5aff5ca and ci-top-5aff5ca), with ideal clocks at SS. Routed figures
-come from the trial runs part-r02 and top-r01, which took the same placements
-through the later stages committed in fa431b2.
+The RTL is frozen at commit cb54675. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | bench `test=workload` |
-| Setup at SS after placement, partition | worst slack at least -37 ps | +31.6 ps (top-k loop +42.2 ps) | ci-part-5aff5ca |
-| Setup at SS after placement, top | worst slack at least -37 ps | +48.8 ps func and capture, +137.3 ps shift | ci-top-5aff5ca |
-| Setup and hold after routing, partition | met at SS, TT and FF in every mode | setup +28.7 ps at SS, hold +7.0 ps at FF (sign-off slack check) | part-r02 |
-| Setup and hold after routing, top | met at SS and FF in every mode | setup -120.7 ps at SS, shift hold -477.8 ps at SS (open) | top-r01 |
-| Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02, ci-part-5aff5ca |
-| Top size at synthesis | 30,000 cells planned | 31,212 at the first synthesis, 30,963 now | top-s01, ci-top-5aff5ca |
-| SLVT share | at most 28% of cells | 7.3% partition, 6.1% top after placement; 6.1% partition routed | ci-part-5aff5ca, ci-top-5aff5ca, part-r02 |
-| Hold buffers | under 7% of cell area | 2.23% partition; 12.3% top (open) | part-r02, top-r01 |
-| Partition utilization | 62% after routing | 60.6% | part-r02 |
-| Clock slew at register pins, TT | at most 60 ps | 32.3 ps partition | part-r02 |
-| Static drop, partition | 0.4% of 0.7 V (2.8 mV) | 0.75 mV (99th percentile, estimate at placement) | part-p09 |
-| Static drop, top | 2.0% | 1.30% VDD, 1.24% VSS (estimate at placement) | top-p14 |
-| Line and branch coverage | 90% | 99.0% lines, 97.1% branches | sign-off coverage check |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% and 70% | sign-off mutants check |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | passes | sign-off mutants check |
-| Shift phases, IR for both workloads, full sign-off | see the specification | not measured yet | |
+| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | sign-off bench check |
+| Setup and hold, partition, every mode at SS, TT and FF | met | setup +29.9 ps at SS, hold +8.1 ps at FF | part-r03 |
+| Setup, top, every mode at SS, TT and FF | met | met (sign-off slack check) | top-r03 |
+| Hold, top, every mode | met | **open**: input-port paths miss by up to 15.0 ps at FF in func and capture mode and 21.3 ps in shift mode | top-r03 |
+| Static drop, partition | 0.4% | 0.24% functional, 0.04% shift workload | part-r03 |
+| Static drop, top | 2.0% | see top-r03 (1.85% on a trial build of the same grid) | top-r03 |
+| Hold cells | under 7% of the block's cell area | 3.5% of the block (2.26% partition, 10.3% of the top's own) | part-r03, top-r03 |
+| SLVT share | at most 28% of the block's cells | 7.2% | part-r03, top-r03 |
+| Partition utilization after routing | 62% | 60.6% | part-r03 |
+| Shift phases at the flops, SS and FF | skew within 120 ps, spacing 2.5 ns within 250 ps | skew 69.3 ps (phase 0), spacing 2,344 to 2,666 ps | `make flat-timing` on top-r02 |
+| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, every word written and read, STATUS 0x0001 | `make memory-test` |
+| Line and branch coverage | 90% | 99.1% lines, 98.4% branches (partition run) | part-r03 |
+| Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02 |
+| Top size at synthesis | 30,000 cells planned | 30,963 | ci-top-5aff5ca |
 
 Sixteen top-k units give 56,500 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range, so the corrected
 planned size of a partition is about 56,500 cells. Nothing is padded and no
 function is cut.
 
-The drop figures are estimates at placement: the partition's uses an assumed
-activity of 0.2, and the top's prices each partition at 50 mW and each SRAM at
-2 mW. SRAM timing rests on the kit's typical-only SRAM views and is an estimate
-too.
+SRAM timing and power rest on the kit's typical-only SRAM views, so every
+figure that involves an SRAM path or SRAM power is an estimate.
+
+### What is open
+
+- Hold on the top's input ports. The ports' minimum budget of 0 counts from
+  the mean clock arrival of the top's registers, whose tree reaches about
+  600 ps at SS, and the 5% derates then open a gap of about 55 ps at FF
+  between the reference register and the capturing one. The same paths are
+  within a few ps of their setup budget at SS, so hold delay on them costs
+  setup. The attempts and their figures are in runs/top-r02.rst and
+  runs/top-r03.rst.
+- Shift mode makes the gap wider, because the top's registers take phase 0
+  through the core clock mux and three delay buffers that match partition 0.
+- The top's clock tree stage does not repeat exactly from one build folder to
+  the next (the placed database does), so a build in another folder, CI's
+  included, gives slightly different slack.
 
 ## Running it
 
@@ -75,15 +79,27 @@ The test command is:
 
 It runs the unit benches, the testbench, sign-off's function checks (lock,
 design, bench, coverage and mutants) at both levels, the layout of both levels
-through placement, the project's floorplan and scan check, the shift
-simulation through all 40 chains of the placed netlists, `signoff run --early`
-on each placed level and the equivalence proof of each placed netlist.
-Each step's log is in `build/ci/`. A rehearsal of CI in a clean clone of commit
-fa431b2, with an empty `HOME`, passed all 14 steps in 42 minutes, 30 of them in
-sign-off's mutant checks.
+through placement, the clock tree, routing and the final stage, the route
+reports, the routed check (`make routed-check`: router violations and slack of
+every mode and corner, hold cells, SLVT share and utilization, against the
+misses that `signoff/pending` lists, and a check on spoiled reports), the
+floorplan and scan checks, the shift simulation through all 40 chains of the
+placed netlists, `signoff run --early` on each placed level and the equivalence
+proof of each placed netlist. Each step's log is in `build/ci/`.
 
-Other targets: `make partition-place`, `make top-place`, `make bench`,
-`make unit`, `make check-floorplan`, `make help`.
+The whole sign-off is
+
+    make signoff
+
+which runs `signoff run` in full at both levels, each again with the shift
+workload for power and drop (the variant `-shift`), then the routed check,
+flat timing across the hierarchy with the shift-phase measurement
+(`make flat-timing`), the memory test on the final netlists
+(`make memory-test`) and the shift simulation on the final netlists
+(`make scan-shift-final`), each with its bad inputs. It takes about an hour and
+a half, most of it in the sign-off runs.
+
+Other targets: `make partition-final`, `make top-final`, `make help`.
 
 ## Documents
 
@@ -95,5 +111,7 @@ Other targets: `make partition-place`, `make top-place`, `make bench`,
 | [doc/partition_budgets.rst](doc/partition_budgets.rst) | the partition's port budgets |
 | [doc/verification.rst](doc/verification.rst) | the model, the testbench and its runs |
 | [doc/scan.rst](doc/scan.rst) | the scan chains and the shift simulation |
+| [doc/flat_timing.rst](doc/flat_timing.rst) | flat timing across the partitions and the shift phases |
+| [doc/memory_test.rst](doc/memory_test.rst) | the memory test on the final netlists |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [runs/](runs/) | the run table and the records of the runs that decided something |
+| [runs/](runs/) | the run table, sign-off figures (runs/signoff.csv) and run records |
