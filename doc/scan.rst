@@ -58,7 +58,12 @@ Both benches run the same sequence. A toggle pattern and a walking one, each
 64 bits longer than the longest chain, are followed by a random load. Two
 rounds of capture and unload come next: ``scan_en`` falls with the clocks low,
 one ``core_clk`` pulse captures, ``scan_en`` rises, and the unload shifts in the
-next random pattern.
+next random pattern. In ``ecr_router_shift_tb`` every functional input takes a
+random value on each falling test clock edge while the chains shift, which no
+chain may see.
+
+``make scan-shift-final`` runs the same benches on the netlists of the routed
+databases (see the memory test page for the script).
 
 .. list-table::
    :header-rows: 1
