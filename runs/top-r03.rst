@@ -59,7 +59,12 @@ Sign-off
         equivalent)
         note: survivors were not tried for differences that no output uses:
         yosys exited with -9
+  FAIL  drc          3 of 4 items passed
+        fail rule/M9.W.5: 54 of 'Max. width of M9 : 2000nm' at (390.50, 153.58)
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL ecr_router (not signed off): 26 passed; failed: mutants, drc, slack
 
+The run took 43 minutes at 8 threads.
 Setup is met in every mode and corner. Hold fails only on input-port paths,
 in every mode: by 14.3 ps (func), 15.0 ps (capture) and 21.3 ps (shift) at
 FF, and by at most 12.4 ps at SS and 8.5 ps at TT in shift mode. The mutant
@@ -87,3 +92,8 @@ Router violations                           0                 0
 
 Of the top's 705.6 um2 of hold cells, 452.8 sit on port paths, 150.4 on
 partition pins, 46.2 on scan hops, 2.4 on SRAM inputs and 53.8 elsewhere.
+
+The M9 straps break the deck's maximum width of 2 um, which the 6 um straps
+of top-r01 and top-r02 broke as well; those runs never reached the drc check.
+The next layout (top-r04) lays 1.6 um straps every 5 um for each net, as much
+M9 as before.

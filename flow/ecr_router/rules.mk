@@ -221,9 +221,14 @@ $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_parti
 endif
 
 .PHONY: top-cts top-grt top-route top-final
+# The later stages take the placed database as old (-o), so a new placement
+# clears them by its checksum.
 top-cts: $(TOP_LATE_PLACED) $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib
 	@echo "top-cts: clock tree and its repair"
+	@cd $(TOP_LATE_RESULTS) && if ! md5sum -c --status 3_place.md5 2>/dev/null; then \
+	  echo "top-cts: new placement, clearing the later stages"; rm -f [456]_*; fi
 	$(TOP_LATE_ORFS) cts
+	cd $(TOP_LATE_RESULTS) && md5sum 3_place.odb > 3_place.md5
 	@grep 'cts_repair: SRAM groups ahead\|cts_repair: hold' $(TOP_LATE_LOGS)/4_1_cts.log
 
 top-grt: top-cts
