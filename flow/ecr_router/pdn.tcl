@@ -17,13 +17,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh under the bumps. M8 and M9 take at most 2 um, so each net
-# gets an M8 strap every 10 um and an M9 strap of 1.6 um every 5 um, which
-# lays as much M9 under each net as an 8 um strap every 25 um. Each bump
-# feeds the three or four straps of its net that cross its footprint. With
-# 6 um straps every 25 um and 1.6 um on M8 the drop at the outer partitions
-# read 2.10%, against 2.0%, most of it in the spreading from the bumps on M9.
+# gets an M8 strap every 10 um and an M9 strap of 1.6 um every 5.2 um, 1 um
+# apart as the spacing table asks for wires over 1 um wide. That lays nearly
+# as much M9 under each net as an 8 um strap every 25 um. Each bump feeds the
+# three or four straps of its net that cross its footprint. With 6 um straps
+# every 25 um and 1.6 um on M8 the drop at the outer partitions read 2.10%,
+# against 2.0%, most of it in the spreading from the bumps on M9.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 
 # Vias. The M6 to M7 and M8 to M9 cut pitches keep pdngen's arrays apart
 # enough for the deck's via spacing, which its defaults break.
