@@ -157,8 +157,8 @@ half a minute.
 Results
 -------
 
-On the routed databases of run top-r02 and part-r03 (``FLAT_INPUTS=routed``)
-the check passes. Each session took under 20 s and 2.0 GB with four threads.
+On the routed databases of runs top-r04 and part-r03 (``FLAT_INPUTS=routed``)
+the check passes. Each session took under 16 s and 1.9 GB with four threads.
 The open-source timer, run once on shift mode at SS of an earlier trial as a
 cross-check, gave the same setup slack and clock arrivals within 1 ps at four
 flops in the top and in the partitions, in 256 s and 4.3 GB.
@@ -166,33 +166,32 @@ flops in the top and in the partitions, in 256 s and 4.3 GB.
 =======  ======  =========  ===========  =========  =========  ==========  =========
 Mode     Corner  Setup reg  Setup cross  All paths  Hold reg   Hold cross  All paths
 =======  ======  =========  ===========  =========  =========  ==========  =========
-func     SS      9.7        36.5         -21.3      19.8       53.4        -8.5
-func     FF      277.0      235.4        140.1      7.6        24.4        -4.0
-capture  SS      9.7        36.5         -22.9      19.8       53.4        -10.2
-capture  FF      277.0      235.0        140.0      7.6        24.4        -4.1
-shift    SS      1380.5     1380.5       726.7      19.8       76.4        11.4
-shift    FF      1715.7     1715.7       734.7      7.6        23.2        -23.1
+func     SS      18.1       23.1         -24.7      21.4       66.7        -10.4
+func     FF      273.3      216.8        130.7      7.4        26.5        -2.0
+capture  SS      18.1       23.1         -24.7      21.4       66.7        -10.4
+capture  FF      273.3      216.8        130.7      7.4        26.6        -2.0
+shift    SS      1378.6     1378.6       725.7      21.4       65.9        -12.1
+shift    FF      1765.2     1765.2       734.2      7.4        23.1        -23.0
 =======  ======  =========  ===========  =========  =========  ==========  =========
 
-Figures are slack in ps. The worst paths over all paths are port paths
-(``ing_data`` into the ingress at SS, ``gl_tdata`` outputs for hold), which
-the top's sign-off times against its own registers' mean. Inside each
-partition the flat slack equals the partition's own (18.1 ps setup and
-22.6 ps hold at SS, 8.4 ps hold at FF).
+Figures are slack in ps. The worst of all paths are port paths, which the
+top's sign-off times against its own registers' mean. Inside each partition
+the flat slack equals the partition's own (18.1 ps setup and 22.6 ps hold at
+SS, 8.4 ps hold at FF).
 
 =====  ======  ===========  ===========
 Phase  Flops   SS skew      FF skew
 =====  ======  ===========  ===========
-0      21587   69.3         65.3
+0      21587   85.4         66.4
 1      12849   17.7         12.9
 2      12849   17.7         12.9
 3      12849   17.7         12.9
 =====  ======  ===========  ===========
 
 The spacings from phase 0 to 1, 1 to 2, 2 to 3 and 3 to the next phase 0 are
-2344, 2525, 2666 and 2465 ps at SS and 2408, 2513, 2605 and 2475 ps at FF.
-On phase 0 the top's 8738 flops and partition 0's 12849 lie 40.6 and 17.7 ps
-apart among themselves at SS.
+2325, 2549, 2657 and 2469 ps at SS and 2396, 2527, 2595 and 2482 ps at FF.
+On phase 0 the top's 8738 flops spread over 52.9 ps and partition 0's 12849
+over 17.7 ps at SS.
 
 An earlier trial of the top (top-r01) failed here. Phase 0 spread over 143 ps
 at SS, because partition 0's shift clock pin came about 100 ps late, and hold

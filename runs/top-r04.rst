@@ -1,0 +1,51 @@
+top-r04: the top's layout of record
+===================================
+
+This run differs from top-r03 in the M9 straps only: the deck allows M9 up to
+2 um wide, so each net gets a 1.6 um strap every 5.2 um, 1 um from the next
+as the spacing table asks for wires over 1 um wide. A first try at 0.9 um
+spacing broke that rule in 267 places, which ``make routed-check`` found in
+the router's report after the routed-database repair. The layout is that of
+commit df26893, built with ``make top-final NUM_CORES=4``; the placement
+changed with the grid, so the clock tree and the later stages were built
+again, and the top's tree stage does not repeat exactly from one build to
+the next (see top-r03).
+
+Results
+-------
+
+Figures from ``make top-route-report`` and ``make routed-check``:
+
+==========================================  ================  ================
+Figure                                      top-r03           top-r04
+==========================================  ================  ================
+Setup WNS, func / capture at SS (ps)        0.2 / -3.4        1.4 / -2.1
+Hold WNS, func / capture at FF (ps)         -10.8 / -8.7      -10.8 / -8.6
+Hold WNS, shift at SS / FF (ps)             -27.7 / -24.0     -28.1 / -23.9
+Register clock latency, mean SS / FF (ps)   531.8 / 284.0     532.5 / 284.4
+Partition clock pins at SS (ps)             186.2 to 223.3    186.2 to 224.9
+SRAM clocks ahead at SS (ps)                32 to 48          31 to 49
+Hold cells, top (share of its cell area)    10.33%            10.41%
+Hold cells, whole block                     3.45%             3.47%
+SLVT cells, top / block                     12.7% / 7.6%      13.7% / 7.9%
+Cells (without taps and fill)               48,561            48,749
+Cell area (um2)                             6,828.5           6,839.0
+Utilization (cells, taps, macros)           78.9%             78.9%
+Router violations                           0                 0
+==========================================  ================  ================
+
+Every miss in the project's report is an input-port path (``act_in``,
+``ing_data``, ``cw_tready``, ``gl_tready``). Of the top's 711.7 um2 of hold
+cells, 457.0 sit on port paths, 149.8 on partition pins, 46.2 on scan hops,
+2.4 on SRAM inputs and 56.3 elsewhere.
+
+The project's own checks on this layout pass: flat timing (phase 0 spreads
+over 85.4 ps at SS and 66.4 ps at FF, spacings 2325 to 2657 ps, register and
+cross-boundary paths met), the memory test of all 42 SRAMs on the final
+netlists (STATUS 0001) with its two bad cases, and the shift simulation of
+all 40 chains on the final netlists with its five bad cases.
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
