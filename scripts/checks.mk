@@ -46,6 +46,9 @@ routed-check-bad:
 	spoil; printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(ROUTED_BAD)/drc.rpt; \
 	expect_failure violations "violations:drc.rpt" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
 	  --drc $(PART_ROUTE_DRC) $(ROUTED_BAD)/drc.rpt; \
+	spoil; printf 'routed:partition:*:hold_wns_ps  a row that covers no miss\n' > $(ROUTED_BAD)/pending; \
+	expect_failure stale_row "covers no miss" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC) --pending $(ROUTED_BAD)/pending; \
 	spoil; rm $(ROUTED_BAD)/top/shift_FF.log; \
 	expect_failure no_report "no report" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
 	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC); \

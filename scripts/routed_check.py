@@ -64,23 +64,24 @@ def main():
     failures = []
     lines = []
 
+    used = set()
+
     def listing(name):
         """The pending row that names an item, with * allowed"""
         for key, reason in listed.items():
             if fnmatch.fnmatchcase(name, key):
-                return reason
-        return None
+                return key, reason
+        return None, None
 
     def judge(name, value, limit, passed, unit=""):
-        reason = listing(name)
+        key, reason = listing(name)
         if passed and reason is not None:
-            # The top's clock tree stage does not repeat exactly from one
-            # build to the next, so a listed miss may pass in another build
-            verdict = "pass (listed in signoff/pending, whose row this build does not need)"
+            verdict = "pass (under a row of signoff/pending)"
         elif passed:
             verdict = "pass"
         elif reason is not None:
             verdict = f"open (listed: {reason})"
+            used.add(key)
         else:
             verdict = "FAIL"
             failures.append(name)
@@ -141,6 +142,12 @@ def main():
         print("\n".join(lines))
         print(f"routed_check: FAIL, {error}")
         return 1
+
+    # A row under which nothing fails must go
+    for key in listed:
+        if key not in used:
+            lines.append(f"routed_check: the row routed:{key} of signoff/pending covers no miss FAIL")
+            failures.append(f"row routed:{key}")
 
     print("\n".join(lines))
     if failures:
