@@ -10,12 +10,13 @@ the scan inputs into the partitions are listed as static crossings. The
 layout is that of commit 7db3419 (flow 428e111 and 7db3419, constraints
 d2d1b85), built with ``make top-final NUM_CORES=4``.
 
-The top's clock tree stage does not repeat exactly from one build folder to
-the next, although the placed database does (its checksum was equal in two
-folders). Two builds of this flow in different folders read, in the
-project's route report, hold at FF in capture mode of -1.0 and -8.7 ps and
-setup at SS of +3.4 and -3.4 ps. The build in ``build/ecr_router``, which
-sign-off read, repeats exactly in that folder.
+A build of this flow with ``TOP_BUILD`` set to another folder gave another
+clock tree from an equal placed database (its checksum was equal), and read
+hold at FF in capture mode of -1.0 ps and setup at SS of +3.4 ps in the
+project's route report, against -8.7 and -3.4 ps here. The build in
+``build/ecr_router``, which sign-off read, repeats exactly in that folder,
+and a clean clone of the repository rebuilt top-r04 exactly. The cause was
+not found.
 
 Attempts on the input ports
 ---------------------------

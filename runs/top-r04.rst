@@ -8,8 +8,8 @@ spacing broke that rule in 267 places, which ``make routed-check`` found in
 the router's report after the routed-database repair. The layout is that of
 commit df26893, built with ``make top-final NUM_CORES=4``; the placement
 changed with the grid, so the clock tree and the later stages were built
-again, and the top's tree stage does not repeat exactly from one build to
-the next (see top-r03).
+again. A clean clone of the repository, taken through the CI steps of both
+levels' layout, rebuilt the same routed DEF byte for byte.
 
 Results
 -------

@@ -11,16 +11,16 @@ with staggered-clock scan and memory BIST.
 
 ![Routed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_routed.png)
 
-The picture is the routed top of run top-r03, drawn by
+The picture is the routed top of run top-r04, drawn by
 `make top-image TOP_STAGE=6_final`.
 
 ## State
 
 Both levels are routed, streamed to GDS and run through the whole sign-off
 command. The partition is **signed off** (SIGNOFF PASS, run part-r03). The top
-is **not signed off**: its sign-off run fails hold on input-port paths and is
-otherwise clean, as listed in `signoff/pending` (run top-r03). The figures
-below come from commit 7db3419 (layout) and the runs named in the table.
+is **not signed off**: its sign-off run fails hold on input-port paths, listed
+in `signoff/pending`, and SIGNOFF_TOP_SUMMARY (run top-r04). The layout figures
+below come from commit df26893, the partition's from 1435569.
 
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -29,18 +29,18 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | sign-off bench check |
 | Setup and hold, partition, every mode at SS, TT and FF | met | setup +29.9 ps at SS, hold +8.1 ps at FF | part-r03 |
-| Setup, top, every mode at SS, TT and FF | met | met (sign-off slack check) | top-r03 |
-| Hold, top, every mode | met | **open**: input-port paths miss by up to 15.0 ps at FF in func and capture mode and 21.3 ps in shift mode | top-r03 |
+| Setup, top, every mode at SS, TT and FF | met | SIGNOFF_TOP_SETUP | top-r04 |
+| Hold, top, every mode | met | **open**: SIGNOFF_TOP_HOLD | top-r04 |
 | Static drop, partition | 0.4% | 0.24% functional, 0.04% shift workload | part-r03 |
-| Static drop, top | 2.0% | see top-r03 (1.85% on a trial build of the same grid) | top-r03 |
-| Hold cells | under 7% of the block's cell area | 3.5% of the block (2.26% partition, 10.3% of the top's own) | part-r03, top-r03 |
-| SLVT share | at most 28% of the block's cells | 7.2% | part-r03, top-r03 |
+| Static drop, top | 2.0% | SIGNOFF_TOP_IR | top-r04 |
+| Hold cells | under 7% of the block's cell area | 3.47% of the block (2.26% partition, 10.41% of the top's own) | part-r03, top-r04 |
+| SLVT share | at most 28% of the block's cells | 7.9% | part-r03, top-r04 |
 | Partition utilization after routing | 62% | 60.6% | part-r03 |
-| Shift phases at the flops, SS and FF | skew within 120 ps, spacing 2.5 ns within 250 ps | skew 69.3 ps (phase 0), spacing 2,344 to 2,666 ps | `make flat-timing` on top-r02 |
-| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, every word written and read, STATUS 0x0001 | `make memory-test` |
-| Line and branch coverage | 90% | 99.1% lines, 98.4% branches (partition run) | part-r03 |
+| Shift phases at the flops, SS and FF | skew within 120 ps, spacing 2.5 ns within 250 ps | phase 0 skew 85.4 ps, spacings 2,325 to 2,657 ps | `make flat-timing`, top-r04 |
+| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, every word written and read, STATUS 0x0001 | `make memory-test`, top-r04 |
+| Line and branch coverage | 90% | 99.1% lines, 98.4% branches | part-r03 |
 | Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02 |
-| Top size at synthesis | 30,000 cells planned | 30,963 | ci-top-5aff5ca |
+| Top size at synthesis | 30,000 cells planned | 30,963 | sign-off size check |
 
 Sixteen top-k units give 56,500 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range, so the corrected
@@ -52,18 +52,21 @@ figure that involves an SRAM path or SRAM power is an estimate.
 
 ### What is open
 
-- Hold on the top's input ports. The ports' minimum budget of 0 counts from
-  the mean clock arrival of the top's registers, whose tree reaches about
-  600 ps at SS, and the 5% derates then open a gap of about 55 ps at FF
-  between the reference register and the capturing one. The same paths are
-  within a few ps of their setup budget at SS, so hold delay on them costs
-  setup. The attempts and their figures are in runs/top-r02.rst and
-  runs/top-r03.rst.
-- Shift mode makes the gap wider, because the top's registers take phase 0
-  through the core clock mux and three delay buffers that match partition 0.
-- The top's clock tree stage does not repeat exactly from one build folder to
-  the next (the placed database does), so a build in another folder, CI's
-  included, gives slightly different slack.
+- Hold on the top's input ports (`act_in`, `ing_data`, `cw_tready`,
+  `gl_tready`). The ports' minimum budget of 0 counts from the mean clock
+  arrival of the top's registers, whose tree reaches about 530 ps at SS, and
+  the 5% derates then open a gap of about 55 ps at FF between the reference
+  register and the capturing one. The same paths are within a few ps of their
+  setup budget at SS, so hold delay on them costs setup. Three attempts and
+  their figures are in runs/top-r02.rst and runs/top-r03.rst.
+- Shift mode makes that gap wider, because the top's registers take phase 0
+  through the core clock mux and six delay buffers that match partition 0.
+- A build of the top with `TOP_BUILD` pointing at another folder gave another
+  clock tree from an equal placed database, while a clean clone of the
+  repository rebuilt the routed top exactly. The cause was not found.
+- The project's one-corner route report reads the capture-mode setup of the
+  `gl_tready` paths a few ps lower than sign-off, because it picks another
+  reference register for the port budgets.
 
 ## Running it
 
