@@ -48,4 +48,45 @@ all 40 chains on the final netlists with its five bad cases.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/ecr_router.toml -j 6 --record`` on this layout, with
+the partition's run of part-r03 in place::
+
+  PASS  electrical   19 of 19 items passed
+  OPEN  slack        56 of 63 items passed
+        fail hold/func/FF: -0.013618 ns (at least 0), act_in[489] to
+        u_bus_west.bus_out[489]$_DFF_P_/D; 218 of 21036 endpoints miss [open]
+        fail hold/capture/FF: -0.014643 ns; 242 of 21283 endpoints miss [open]
+        fail hold/shift/FF: -0.02098 ns; 582 of 21323 endpoints miss [open]
+  PASS  crossings    11 of 11 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  clocks       18 of 18 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  mutants      1 of 2 items passed
+        fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved
+        equivalent)
+        note: survivors were not tried for differences that no output uses:
+        yosys exited with -9
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL ecr_router (not signed off): 27 passed; failed: mutants;
+  open: slack
+
+The run took 56 minutes at 6 threads. Setup slack is +6.6 ps, power 263.7 mW
+on the functional workload.
+
+Setup is met in every mode and corner. Hold fails only on input-port paths,
+which signoff/pending lists: by 13.6 ps (func), 14.6 ps (capture) and
+21.0 ps (shift) at FF, 13.6 ps at SS and 7.2 ps at TT in shift mode, and by
+2.2 ps at SS in func and capture mode. The static drop is 13.5 mV on VDD
+(1.93%) and 13.2 mV on VSS (1.89%) on the functional workload, and 1.91% on
+the shift workload (the variant ``-shift``, 229.2 mW with each partition at
+its own functional run's 54.5 mW).
+
+The mutant check failed because its proofs, which set aside mutants that no
+output can see, were killed for want of memory (exit -9) while the drc check
+ran beside them, as in top-r03. The same check alone (``make function-top``,
+the CI step, at 4 threads) passed 2 of 2 on this RTL, so the failure is not
+listed in signoff/pending, where a row under which nothing fails would fail
+that CI step.

@@ -18,8 +18,10 @@ The picture is the routed top of run top-r04, drawn by
 
 Both levels are routed, streamed to GDS and run through the whole sign-off
 command. The partition is **signed off** (SIGNOFF PASS, run part-r03). The top
-is **not signed off**: its sign-off run fails hold on input-port paths, listed
-in `signoff/pending`, and SIGNOFF_TOP_SUMMARY (run top-r04). The layout figures
+is **not signed off**: its sign-off run passes 27 checks, leaves hold on
+input-port paths open as `signoff/pending` lists it, and fails the mutant check
+because that check's proofs were killed for want of memory beside the drc
+check; alone, as CI runs it, the mutant check passes (run top-r04). The layout figures
 below come from commit df26893, the partition's from 1435569.
 
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
@@ -29,10 +31,10 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | sign-off bench check |
 | Setup and hold, partition, every mode at SS, TT and FF | met | setup +29.9 ps at SS, hold +8.1 ps at FF | part-r03 |
-| Setup, top, every mode at SS, TT and FF | met | SIGNOFF_TOP_SETUP | top-r04 |
-| Hold, top, every mode | met | **open**: SIGNOFF_TOP_HOLD | top-r04 |
+| Setup, top, every mode at SS, TT and FF | met | met in every mode and corner (sign-off slack check) | top-r04 |
+| Hold, top, every mode | met | **open**: input-port paths miss by up to 13.6 ps (func), 14.6 ps (capture) and 21.0 ps (shift) at FF | top-r04 |
 | Static drop, partition | 0.4% | 0.24% functional, 0.04% shift workload | part-r03 |
-| Static drop, top | 2.0% | SIGNOFF_TOP_IR | top-r04 |
+| Static drop, top | 2.0% | 1.93% VDD, 1.89% VSS functional workload; 1.91% shift workload | top-r04 |
 | Hold cells | under 7% of the block's cell area | 3.47% of the block (2.26% partition, 10.41% of the top's own) | part-r03, top-r04 |
 | SLVT share | at most 28% of the block's cells | 7.9% | part-r03, top-r04 |
 | Partition utilization after routing | 62% | 60.6% | part-r03 |
@@ -59,6 +61,8 @@ figure that involves an SRAM path or SRAM power is an estimate.
   register and the capturing one. The same paths are within a few ps of their
   setup budget at SS, so hold delay on them costs setup. Three attempts and
   their figures are in runs/top-r02.rst and runs/top-r03.rst.
+- The mutant check at the top runs out of memory inside the full sign-off run
+  on this 47 GB machine (its proofs exit -9) and passes when run alone.
 - Shift mode makes that gap wider, because the top's registers take phase 0
   through the core clock mux and six delay buffers that match partition 0.
 - A build of the top with `TOP_BUILD` pointing at another folder gave another
