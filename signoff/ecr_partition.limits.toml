@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.300]
 name = ["*"]
 modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at 62% utilization: the routed cells, taps and eight SRAMs cover
+# 21,166 um2, which at 62% is a core of 34,140 um2 and, with the core margin,
+# a die of about 34,960 um2 (about 152.6 x 229.1 um at 2:3)
+[[goal]]
+figure = "die_area_um2"
+max = 35000

@@ -104,3 +104,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 1100
+
+# Outline: four partitions on their 62% outline in a row, channels of at most
+# 12 um, the bus edge columns and the south strip of the top's logic and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 198500
