@@ -25,10 +25,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
-# 154.008 by 232.2 um (2852 sites by 860 rows), with a core 1.08 um inside the
-# die, sized from the scan netlist for 62% after routing (run part-p01).
-export DIE_AREA          = 0 0 154.008 232.2
-export CORE_AREA         = 1.08 1.08 152.928 231.12
+# 152.82 by 228.96 um (34,990 um2), under the specification's die area goal
+# of 35,000 um2, with a core 0.54 um inside the die (2810 sites by 844 rows).
+# A margin of 1.08 um left a core that the routed block filled to 62.1%.
+export DIE_AREA          = 0 0 152.82 228.96
+export CORE_AREA         = 0.54 0.54 152.28 228.42
 export FOOTPRINT_TCL     = $(PART_FLOW)/pins.tcl
 export PIN_ORDER_FILE    = $(PART_BUILD)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
@@ -63,13 +64,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Corners and margins from the clock tree on
 # Placement was closed at the slow corner alone and must not change, so the
 # make rules turn these on only for the later stages (PART_LATE=1). The fast
-# corner lets repair see hold there. The 5 ps hold margin covers what flat
-# timing at the top reads worse than the partition alone.
+# corner lets repair see hold there. The hold margin covers what flat timing
+# at the top reads worse than the partition alone (about 5 ps), and what
+# routing takes back from the repair on estimated wires (a 5 ps margin ended
+# at +0.3 ps on the bus inputs at FF, run part-r04).
 ifeq ($(PART_LATE),1)
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
 endif
 
 # Clock tree
@@ -79,7 +82,12 @@ endif
 export PRE_CTS_TCL            = $(PART_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(PART_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+# LVT buffers: the RVT tree reached 329 to 339 ps at SS (run part-r03), and
+# the top's registers are matched to the partition's flops, so its insertion
+# delay sets theirs, and the derates on it set the top's port hold window.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 export PART_SDC               = $(SDC_FILE)
 
 # Global route

@@ -196,8 +196,13 @@ global_connect
 # Try each level of the root tree as the clock of the copies
 # The offset is judged at the slow corner. The fast corner runs the tree at
 # about half the delay, so the SRAMs lead there by less.
-set root_net [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+set root_net [$block findNet clock_root_net]
 set levels [tree_levels $root_net]
+
+# Offer the root net itself even where the builder hung a gate on it
+if {![llength $levels] || [lindex $levels 0 0] ne $root_net} {
+  set levels [linsert $levels 0 [list $root_net]]
+}
 set best ""
 set level_index 0
 foreach level $levels {

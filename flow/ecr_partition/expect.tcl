@@ -1,8 +1,9 @@
 # Partition floorplan expectations
 
 # Cells, taps and SRAMs over the core, after placement. Routing is to end at
-# 62%, and the clock tree, hold buffers and repair still add about 2 points.
-set expect(utilization_pct) {55.0 60.0}
+# 62% at most, and the clock tree, hold buffers and repair still add about a
+# point on the outline of the specification's die area goal.
+set expect(utilization_pct) {55.0 61.5}
 
 # Score-bank SRAMs, R0 or mirrored, with rows cut 2.16 um around them
 set expect(macro_master) {fakeram_256x128}

@@ -21,6 +21,10 @@ set channel     3.024
 set step [expr {ceil($sram_height / $row) * $row}]
 set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $step - $sram_height) / $row) * $row}]
 
+# Snap the stack to 2.16 um, the common multiple of the row height and the
+# M4 pitch, or the SRAM pins leave the M4 tracks and have no access point
+set stack_y [expr {floor($stack_y / 2.16 + 1e-6) * 2.16}]
+
 # Column positions on the site grid
 set west_outer $core_x0
 set west_inner [expr {$core_x0 + ceil(($sram_width + $channel) / $site) * $site}]
