@@ -1,8 +1,8 @@
 # Own checks of the routed levels
 
 PART_ROUTE_DRC := $(PART_BUILD)/orfs/reports/asap7/ecr_partition/base/5_route_drc.rpt
-TOP_ROUTE_DRC  := $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_capture_drc.rpt \
-  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_shift_drc.rpt
+TOP_ROUTE_DRC  := $(foreach step,capture setup port_hold shift,\
+  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(step)_drc.rpt)
 ROUTED_CHECK = python3 $(PROJECT_ROOT)/scripts/routed_check.py
 
 # Slack of every report session, router violations, hold cells, SLVT share
@@ -68,7 +68,25 @@ signoff-top: signoff-partition
 	signoff run signoff/ecr_router.toml -j $(SIGNOFF_CORES) --record
 	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_CORES) --record
 
+# Scan data toggle rate of the shift workload on every chain, from the
+# activity of each level's shift run; the bad case has a quiet chain
+SCAN_TOGGLE = python3 $(PROJECT_ROOT)/scripts/scan_toggle.py
+
+.PHONY: scan-toggle scan-toggle-bad
+scan-toggle:
+	$(SCAN_TOGGLE) --activity build/signoff/ecr_partition-shift/activity/activity.tcl \
+	  --chains $(PART_BUILD)/scan_chains.txt
+	$(SCAN_TOGGLE) --activity build/signoff/ecr_router-shift/activity/activity.tcl \
+	  --chains $(TOP_BUILD)/scan_chains.txt
+
+scan-toggle-bad:
+	@if $(SCAN_TOGGLE) --activity tests/cases/scan_toggle/bad_activity.tcl \
+	  --chains tests/cases/scan_toggle/chains.txt; then \
+	  echo "scan-toggle-bad: the quiet chain passed"; exit 1; \
+	else echo "scan-toggle-bad: failed as it must"; fi
+
 signoff: signoff-top
+	$(MAKE) scan-toggle scan-toggle-bad
 	$(MAKE) routed-check routed-check-bad
 	$(MAKE) flat-timing flat-timing-bad
 	$(MAKE) memory-test memory-test-bad scan-shift-final

@@ -77,6 +77,17 @@ set_input_delay {*}$shift_outside -min 0 $functional_inputs
 set_output_delay {*}$shift_outside -max [expr {0.40 * $shift_period}] $functional_outputs
 set_output_delay {*}$shift_outside -min 0 $functional_outputs
 
+
+# Functional inputs at scan flops
+# With scan_en held at 1 every scan flop loads SI, and the kit's setup and
+# hold arcs on D, which carry no condition on SE, then guard no capture.
+# Drop them on paths from the functional inputs to scan flops' D pins only.
+# Every scan flop lies on a chain, and the shift simulation of the final
+# netlists drives random values on these inputs while it checks every chain
+# bit for bit, so a capture through D would show there.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
+set_false_path -from $functional_inputs -to $scan_data_pins
+
 # Partition scan ports, which pass the top through buffers to the partition's phase
 foreach phase {0 1 2 3} {
   set first [expr {8 * $phase}]

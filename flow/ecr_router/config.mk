@@ -22,8 +22,11 @@ export ADDITIONAL_LEFS = $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).l
 export ADDITIONAL_LIBS = $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(TOP_PART_SLOW_LIB)
 
 # Floorplan
-export DIE_AREA          = 0 0 673 300
-export CORE_AREA         = 1.08 1.08 671.92 298.92
+# 668.196 by 296.73 um (12334 sites by 1091 rows in the core, 198,275 um2):
+# the four partitions in a row with 10 um channels, a bus edge column at each
+# end and the south strip, under the specification's goal of 198,500 um2
+export DIE_AREA          = 0 0 668.196 296.73
+export CORE_AREA         = 1.08 1.08 667.116 295.65
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -61,14 +64,17 @@ export HOLD_SLACK_MARGIN = 5
 endif
 
 # Clock tree
-# Timing repair runs in the hook after the constraints are read again,
+# LVT buffers: the top's registers are matched to the partitions' flops, and
+# the derates on their latency set the window of every port budget. Timing repair runs in the hook after the constraints are read again,
 # because the port budgets follow the built tree. The stage unsets SDC_FILE,
 # so the hook finds the capture constraints as TOP_CTS_SDC, and the shift
 # constraints, which it repairs for hold, as TOP_SHIFT_SDC.
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 export TOP_CTS_SDC            = $(SDC_FILE)
 export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/ecr_router/shift.sdc
 

@@ -276,10 +276,12 @@ foreach net [$block getNets] {
 
 # Bring the partition clock pins early by the partition's insertion delay
 # The slow view gives that delay as the max_clock_tree_path of core_clk. Each
-# pin is fed from the clock port by its own chain of BUFx12f, evenly spaced,
+# pin is fed from the clock port by its own chain of buffers, evenly spaced,
 # and then delayed until its arrival plus that delay reaches the mean arrival
 # at the top's registers at the slow corner, so that the flops on both sides
-# of every partition port are clocked together.
+# of every partition port are clocked together. The branches use LVT BUFx16f
+# about every 60 um, the first beside the port: BUFx12f RVT every 90 um took
+# 257 ps at SS to the far partitions, which held the top's registers late.
 proc insertion_delay {lib} {
   set file [open $lib]
   set text [read $file]
@@ -306,11 +308,11 @@ foreach phase {0 1 2 3} {
   set sink [[$block findInst u_part$phase] findITerm core_clk]
   lassign [$sink getAvgXY] found pin_x pin_y
   set length [expr {(abs($pin_x - $port_x) + abs($pin_y - $port_y)) / 1000.0}]
-  set steps [expr {max(1, int(ceil($length / 90.0)))}]
+  set steps [expr {max(1, int(ceil($length / 60.0)))}]
   set driven $port_net
   for {set step 1} {$step <= $steps} {incr step} {
-    set share [expr {double($step) / ($steps + 1)}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] part${phase}_clock_branch_$step]
+    set share [expr {double($step - 1) / $steps}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] part${phase}_clock_branch_$step]
     $buffer setLocation [expr {int($port_x + $share * ($pin_x - $port_x))}] [expr {int($port_y + $share * ($pin_y - $port_y))}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driven

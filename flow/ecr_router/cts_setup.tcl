@@ -31,3 +31,30 @@ foreach phase {0 1 2 3} {
   $pin disconnect
 }
 puts "cts_setup: partition clock pins taken off $::partition_clock_net"
+
+# Buffer the core clock mux
+# The mux (an AO22x2) drove the tree's root with a 184 ps slew at SS, which
+# cost 100 ps in the mux and 68 ps in the next stage (run top-r04). A buffer
+# beside it takes the whole load.
+set block [ord::get_db_block]
+set mux [$block findInst u_core_clock_mux.u_mux]
+set mux_net [[$mux findITerm Y] getNet]
+set root_net [odb::dbNet_create $block core_clock_root_net]
+$root_net setSigType CLOCK
+set loads {}
+foreach term [$mux_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend loads $term
+  }
+}
+foreach term $loads {
+  $term disconnect
+  $term connect $root_net
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_root_buffer]
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm Y] connect $root_net
+lassign [[$mux findITerm Y] getAvgXY] found x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+puts "cts_setup: core_clock_root_buffer takes [llength $loads] loads off the core clock mux"

@@ -5,7 +5,7 @@
 # session. Shift mode takes one corner a session, because with both loaded
 # the phases, which are generated clocks, take the slow corner's latency up
 # to the divider at the fast corner too.
-if {$::env(ECO_STEP) in {shift setup}} {
+if {$::env(ECO_STEP) in {shift setup port_budget port_hold}} {
   set corners [list $::env(ECO_CORNER)]
 } else {
   set corners {slow fast}
@@ -44,6 +44,35 @@ foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_slack before
+
+# Input-port ends: flop pins that an input other than a clock reaches
+proc port_ends {} {
+  set ends {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+# Note each input-port end's setup slack at SS, as sign-off sets the budgets
+# A session of this corner alone picks the budgets' reference register as
+# sign-off does. The hold step at FF reads the file.
+if {$::env(ECO_STEP) eq "port_budget"} {
+  set file [open $::env(ECO_SLACK_FILE) a]
+  set count 0
+  foreach pin [port_ends] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 1e6} {
+      puts $file "[get_full_name $pin] $slack"
+      incr count
+    }
+  }
+  close $file
+  puts "eco: setup slack of $count input-port ends at SS noted in $::env(ECO_SLACK_FILE)"
+  exit
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_hold_before.rpt
 
@@ -95,6 +124,48 @@ if {$::env(ECO_STEP) eq "capture"} {
   # the repair at both corners left 40 ps to mend.
   repair_timing -setup -setup_margin 2
   report_slack "after setup repair"
+} elseif {$::env(ECO_STEP) eq "port_hold"} {
+  # Repair hold on input-port ends where setup at SS covers the delay
+  # A buffer takes about 2.6 times its FF delay at SS, and 3 ps of setup are
+  # kept in hand. Every other end is left alone: a miss whose setup can't pay
+  # for the delay stays a miss.
+  set setup_slack {}
+  set file [open $::env(ECO_SLACK_FILE)]
+  while {[gets $file line] >= 0} {
+    lassign $line pin slack
+    if {![dict exists $setup_slack $pin] || $slack < [dict get $setup_slack $pin]} {
+      dict set setup_slack $pin $slack
+    }
+  }
+  close $file
+  set repaired {}
+  set refused 0
+  foreach pin [port_ends] {
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $::env(ECO_HOLD_MARGIN)} continue
+    set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+    if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] >= 2.6 * $need + 3.0} {
+      lappend repaired $pin
+    } else {
+      incr refused
+      puts [format "eco: %s needs %.1f ps of hold delay, more than setup at SS allows" $name $need]
+    }
+  }
+  puts "eco: [llength $repaired] input-port ends to repair, $refused left as they are"
+  set chosen {}
+  foreach pin $repaired {
+    dict set chosen [get_full_name $pin] 1
+  }
+  set others {}
+  foreach pin [get_pins -hierarchical */D] {
+    if {![dict exists $chosen [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  set_false_path -hold -to $others
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_slack "after hold repair"
 } else {
   # Repair the scan paths, the ports and the partition pins only
   source $::env(PROJECT_ROOT)/flow/ecr_router/scan_ends.tcl
