@@ -124,5 +124,4 @@ workload = "$workload"
 # The kit's Liberty gives each score-bank SRAM 3.28 to 3.32 mW on the
 # functional workload and 0.57 to 0.60 mW on the shift workload, where the
 # SRAMs are idle (power check, run part-r03). Both lie at or above the
-# specification's 3 mW active and 0.2 mW idle, so nothing is added.
-macro_mw.fakeram_256x128 = 0.0
+# specification's 3 mW active and 0.2 mW idle, so no macro_mw is added.
