@@ -275,7 +275,9 @@ foreach net [$block getNets] {
 }
 
 # Bring the partition clock pins early by the partition's insertion delay
-# The slow view gives that delay as the max_clock_tree_path of core_clk. Each
+# The slow view gives that delay as the mean of the min_clock_tree_path and
+# max_clock_tree_path of core_clk: the maximum alone runs to the partition's
+# SRAM clocks, 45 ps past its flops' mean (run part-r04). Each
 # pin is fed from the clock port by its own chain of buffers, evenly spaced,
 # and then delayed until its arrival plus that delay reaches the mean arrival
 # at the top's registers at the slow corner, so that the flops on both sides
@@ -287,11 +289,15 @@ proc insertion_delay {lib} {
   set text [read $file]
   close $file
   set start [string first {pin("core_clk")} $text]
-  set start [string first max_clock_tree_path $text $start]
-  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
-    error "cts_repair: no insertion delay for core_clk in $lib"
+  set values {}
+  foreach path {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $path $text $start]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> value]} {
+      error "cts_repair: no $path for core_clk in $lib"
+    }
+    lappend values $value
   }
-  return $value
+  return [mean $values]
 }
 set part_lib [lsearch -inline $::env(SLOW_LIB_FILES) *ecr_partition_SS.lib]
 set insertion [insertion_delay $part_lib]
@@ -339,6 +345,41 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [mean $samples]
 puts [format "cts_repair: registers at %.1f ps on average at slow, partition insertion %.1f ps" \
   $register_mean $insertion]
+
+# Match each partition to the top's registers that it trades data with
+# Gated branches of the tree run up to 100 ps past the registers' mean, and
+# the control and merge registers that talk to the partitions lie there:
+# matched to the mean of all registers, flat timing missed setup into
+# partition 3 by 61 ps and hold out of partition 0 by 35 ps at SS.
+proc neighbour_mean {phase} {
+  set inputs [get_pins u_part$phase/* -filter "direction == input"]
+  set outputs [get_pins u_part$phase/* -filter "direction == output"]
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin name] eq "CLK"} {
+      lappend clocks $pin
+    }
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+      lappend clocks {*}[get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  set samples {}
+  set index 0
+  foreach pin [lsort -unique [lmap pin $clocks {get_full_name $pin}]] {
+    if {[incr index] % 4 == 0} {
+      lappend samples [clock_arrival $pin slow]
+    }
+  }
+  if {![llength $samples]} {
+    error "cts_repair: no top register trades data with u_part$phase"
+  }
+  puts [format "cts_repair: u_part%d trades data with %d top registers, at %.1f ps on average at slow" \
+    $phase $index [mean $samples]]
+  return [mean $samples]
+}
 foreach phase {0 1 2 3} {
   puts [format "cts_repair: u_part%d clock pin at %.1f ps at slow before delay" \
     $phase [clock_arrival u_part$phase/core_clk slow]]
@@ -349,7 +390,8 @@ foreach phase {0 1 2 3} {
   lassign [[[$block findInst u_part$phase] findITerm core_clk] getAvgXY] found x y
   set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 2.0}]]
   set count 0
-  while {[clock_arrival $pin slow] + $insertion < $register_mean - 5.0 && $count < 16} {
+  set target [neighbour_mean $phase]
+  while {[clock_arrival $pin slow] + $insertion < $target - 5.0 && $count < 16} {
     incr count
     lappend part_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $pin] \
       -location $location -buffer_name part${phase}_clock_delay -net_name part${phase}_clock_delay_net]

@@ -214,16 +214,17 @@ $(TOP_LATE_PLACED): $(TOP_PLACED)
 endif
 
 # Views and GDS of a partition routed elsewhere can't be made here; those of
-# this project's own partition build come from its rules
+# this project's own partition build come from its rules. The typical view
+# is made too, since sign-off and the hand-off read it.
 ifneq ($(TOP_PART_ROUTED),$(PART_BUILD))
-$(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib $(TOP_PART_GDS_FILE):
+$(foreach corner,SS TT FF,$(TOP_PART_ROUTED_VIEWS)/ecr_partition_$(corner).lib) $(TOP_PART_GDS_FILE):
 	@echo "no routed partition views at $(TOP_PART_ROUTED): run make partition-final partition-routed-views"; exit 1
 endif
 
 .PHONY: top-cts top-grt top-route top-final
 # The later stages take the placed database as old (-o), so a new placement
 # clears them by its checksum.
-top-cts: $(TOP_LATE_PLACED) $(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib $(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib
+top-cts: $(TOP_LATE_PLACED) $(foreach corner,SS TT FF,$(TOP_PART_ROUTED_VIEWS)/ecr_partition_$(corner).lib)
 	@echo "top-cts: clock tree and its repair"
 	@cd $(TOP_LATE_RESULTS) && if ! md5sum -c --status 3_place.md5 2>/dev/null; then \
 	  echo "top-cts: new placement, clearing the later stages"; rm -f [456]_*; fi
