@@ -13,6 +13,7 @@ help:
 	@echo "Routed:    routed-check routed-check-bad flat-timing flat-timing-bad"
 	@echo "           memory-test memory-test-bad scan-shift-final"
 	@echo "Sign-off:  signoff signoff-partition signoff-top"
+	@echo "Hand-off:  handoff handoff-bad"
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
 	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
@@ -24,6 +25,7 @@ include flow/ecr_partition/rules.mk
 include flow/ecr_router/rules.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 include tests/bist/bist.mk
 
 # Unit benches and the system testbench
