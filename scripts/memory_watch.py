@@ -2,7 +2,8 @@
 """Peak memory of each check of a sign-off run
 
 Samples every process whose working folder lies under the run's folder
-(build/signoff/NAME/CHECK/...) and sums their resident memory by check.
+(build/signoff/NAME/CHECK/...) and sums their resident memory by check, and
+the sign-off command's own process beside them.
 It stops when the process given by --pid ends, then writes a table of each
 check's peak, the machine's peak in use and the peak of the run as a whole.
 """
@@ -64,6 +65,7 @@ def main():
     started = time.time()
     while os.path.exists(f"/proc/{args.pid}"):
         by_check = sample(root)
+        by_check["signoff (its own process)"] = resident_kib(args.pid)
         for check, kib in by_check.items():
             peaks[check] = max(peaks.get(check, 0), kib)
         total_peak = max(total_peak, sum(by_check.values()))

@@ -6,5 +6,6 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Draw with the default layers; the display controls need a window
-save_image -resolution 0.2 $::env(IMAGE).png
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution $::env(IMAGE).png
 puts "save_image: $::env(IMAGE).png"

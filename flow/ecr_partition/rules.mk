@@ -92,6 +92,15 @@ partition-image: $(PART_DEF)
 	  fakeram_256x128 'u_bus_stage' 'g_topk\[(0|4|8|12)\]' 'g_topk\[(1|5|9|13)\]' 'g_topk\[(2|6|10|14)\]' \
 	  'g_topk\[(3|7|11|15)\]' 'u_gather_staging' 'u_threshold_mark|u_best_four' 'u_ctrl|u_score_bank|u_bank_bist'
 
+# Picture of the routed partition
+.PHONY: partition-routed-image
+partition-routed-image: $(PART_ROUTED)
+	QT_QPA_PLATFORM=offscreen LEFS="$(PART_LEFS)" DEF=$(PART_RESULTS)/6_final.def \
+	IMAGE=$(PART_BUILD)/ecr_partition_routed IMAGE_RESOLUTION=0.35 \
+	  $(IMAGE_EXE) -no_init -exit $(PROJECT_ROOT)/flow/common/save_image.tcl > $(PART_BUILD)/image.log 2>&1 \
+	  || (tail -20 $(PART_BUILD)/image.log; exit 1)
+	@echo "partition-routed-image: $(PART_BUILD)/ecr_partition_routed.png"
+
 # Floorplan and scan check of the placed partition
 PART_CHECK = LEFS="$(PART_LEFS)" EXPECT=$(PART_DIR)/expect.tcl \
   MIN_ROUTING_LAYER=$(shell awk '/^export MIN_ROUTING_LAYER/ {print $$NF}' $(PART_DIR)/config.mk) \
