@@ -35,3 +35,4 @@ part-r03,1435569,partition,routing,29.9,0.0,8.1,0,0,64358,9842.5,"sign-off PASS 
 top-r02,d7ff005,top,routing,1.5,0.0,-5.2,,0,48976,6854.4,"placement of the committed RTL on part-r03's views; partition core_clk pins on branches from the port (253-273 ps at SS); shift phases a BUFx12f every 40 um, partition 0 matched to the top at FF by 3 delay buffers at the core mux's phase input; no repair on global routes; routed-database repair: capture at both corners, setup at SS, shift at FF and SS on scan paths and partition pins; one-corner reports: func/capture setup +1.5 ps SS, hold +6.6 ps FF; shift hold -3.1 ps FF, -5.2 ps SS on input-port paths; hold cells 10.6% of the top's cell area, 3.5% of the block's; SLVT 9.1% top, 7.2% block; util 78.9%; 0 router violations; flat timing passes (phase 0 skew 69.3 ps SS)"
 top-r03,7db3419,top,routing,,0.0,-21.3,,0,48561,6828.5,"layout of record; full sign-off: setup met in every mode and corner, hold fails on input-port paths only (func/capture FF -14.3/-15.0 ps, shift FF -21.3 ps, SS -12.4, TT -8.5), electrical, crossings, ir (VDD 1.85%, VSS 1.83%), power, gatesim, clocks, lvs pass; mutants 23/30 with the proofs killed for memory; route report: capture SS setup -3.4 ps, func FF hold -10.8 ps; hold cells 10.33% top, 3.45% block; SLVT 12.7% top, 7.6% block; util 78.9%; register latency 531.8 ps SS; 0 router violations; a second build in another folder read -1.0 ps hold and +3.4 ps setup"
 top-r04,df26893,top,routing,1.4,,-28.1,,0,48749,6839.0,"layout of record: M9 1.6 um straps every 5.2 um for each net (774 bump points a net); route report: func/capture SS setup +1.4/-2.1 ps, func/capture FF hold -10.8/-8.6 ps, shift hold -23.9 FF/-28.1 SS, all input-port paths; hold cells 10.41% top, 3.47% block; SLVT 13.7% top, 7.9% block; util 78.9%; 0 router violations; flat timing, memory test and final shift simulation pass; full sign-off in runs/top-r04.rst"
+part-r04,7376623,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"sign-off PASS (28 checks, die area goal included); die 152.82 x 228.96 um (34,990 um2), core margin 0.54 um; root clock mux buffered, LVT tree: register latency 279.7 ps SS / 176.3 ps FF (380.4 / 200.7 in part-r03); SRAM clocks 45-54 ps behind their writers at SS; hold margin 8 ps; setup +32.7 ps SS, hold +4.1 ps FF; clock slew 26.7 ps TT; hold cells 2.09%; util 61.1%; SLVT 5.4%; power 54.7 mW functional, 12.1 mW shift; drop 0.23% / 0.035%"
