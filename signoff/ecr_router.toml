@@ -1,6 +1,7 @@
 # Expert-choice router top: sign-off configuration
 
-# The SRAMs' power in each workload comes from a file of the variant's own
+# The SRAMs' power in each workload, and the partitions' on the shift
+# workload, come from a file of the variant's own
 include = ["signoff/ecr_router.limits.toml", "signoff/ecr_router.power$variant.toml"]
 design = "design.json"
 
@@ -58,9 +59,7 @@ name = "ecr_partition"
 lef = "$partition/routed_views/ecr_partition.lef"
 lib = { slow = "$partition/routed_views/ecr_partition_SS.lib", typical = "$partition/routed_views/ecr_partition_TT.lib", fast = "$partition/routed_views/ecr_partition_FF.lib" }
 gds = "$partition/orfs/results/asap7/ecr_partition/base/6_final.gds"
-# Each variant takes the partitions' power from the partition's run of the
-# same workload
-report = "build/signoff/ecr_partition$variant/report.json"
+report = "build/signoff/ecr_partition/report.json"
 
 # Bits 127 to 102 of the combine-weight word are zero by its format
 [[allow]]
