@@ -37,6 +37,8 @@ bench:
 	sh tests/bench/run.sh
 
 # Sign-off's function checks at each level: sources, bench, coverage, mutants
+# Keep sign-off at 4 threads: the top's mutant proofs took 26.6 GiB there,
+# and at 6 threads beside the drc check they ran out of memory.
 SIGNOFF_CORES ?= 4
 .PHONY: function-top function-partition
 function-top:

@@ -27,4 +27,4 @@ ecr_router,setup_slack_ns,0.021365
 ecr_router,synth_cells,30008
 ecr_router,timed_endpoints,65726
 ecr_router,wire_length_um,711899
-ecr_router-shift,power_mw,229.201
+ecr_router-shift,power_mw,59.2191
