@@ -103,7 +103,7 @@ are scripts of the project that do not exist yet. They are listed in
        area and is reported for each level and by cause.
      - Hold cells by cause in ``make partition-route-report`` and
        ``make top-route-report``, judged for the whole block by
-       ``make routed-check`` (runs part-r03 and top-r02). Sign-off ``slack``
+       ``make routed-check`` (runs part-r04 and top-r05). Sign-off ``slack``
        (hold at FF).
    * - R9
      - With synchronous-reset flops, a registered ``ing_ready`` (or
@@ -204,8 +204,9 @@ Item                                                     State
 =======================================================  ===========================================
 assertions in ``ecr_shift_divider``                      exist
 ``tests/unit/ecr_shift_divider_tb.sv``                   exists, run by ``make unit``
-sign-off checks (``slack``, ``ir``, ``crossings``,       run in full at both levels (runs part-r03 and
-``gatesim``, ``size``)                                   top-r03); function and early checks in CI
+sign-off checks (``slack``, ``ir``, ``crossings``,       run in full at both levels and passed (runs
+``gatesim``, ``size``)                                   part-r04 and top-r05); function and early
+                                                         checks in CI
 bench runs (``test=workload`` to ``test=shift``)         exist, run in CI
 ``make check-floorplan``                                 exists, run in CI at both levels
 shift simulation of all 40 chains                        on the placed netlists in CI, on the final

@@ -157,7 +157,7 @@ half a minute.
 Results
 -------
 
-On the routed databases of runs top-r04 and part-r03 (``FLAT_INPUTS=routed``)
+On sign-off's parasitics of runs top-r05 and part-r04 (the default inputs)
 the check passes. Each session took under 16 s and 1.9 GB with four threads.
 The open-source timer, run once on shift mode at SS of an earlier trial as a
 cross-check, gave the same setup slack and clock arrivals within 1 ps at four
@@ -166,32 +166,34 @@ flops in the top and in the partitions, in 256 s and 4.3 GB.
 =======  ======  =========  ===========  =========  =========  ==========  =========
 Mode     Corner  Setup reg  Setup cross  All paths  Hold reg   Hold cross  All paths
 =======  ======  =========  ===========  =========  =========  ==========  =========
-func     SS      18.1       23.1         -24.7      21.4       66.7        -10.4
-func     FF      273.3      216.8        130.7      7.4        26.5        -2.0
-capture  SS      18.1       23.1         -24.7      21.4       66.7        -10.4
-capture  FF      273.3      216.8        130.7      7.4        26.6        -2.0
-shift    SS      1378.6     1378.6       725.7      21.4       65.9        -12.1
-shift    FF      1765.2     1765.2       734.2      7.4        23.1        -23.0
+func     SS      20.9       34.8         18.6       19.1       48.9        11.3
+func     FF      276.5      218.8        144.4      7.8        26.9        -9.5
+capture  SS      20.9       34.8         19.4       19.1       48.9        12.2
+capture  FF      276.5      218.9        144.6      7.8        26.9        -9.2
+shift    SS      1291.3     1291.3       720.8      8.1        8.1         8.1
+shift    FF      1752.2     1752.2       732.1      7.8        14.5        -5.9
 =======  ======  =========  ===========  =========  =========  ==========  =========
 
-Figures are slack in ps. The worst of all paths are port paths, which the
-top's sign-off times against its own registers' mean. Inside each partition
-the flat slack equals the partition's own (18.1 ps setup and 22.6 ps hold at
-SS, 8.4 ps hold at FF).
+Figures are slack in ps. The worst of all paths are port paths, which each
+level's sign-off times against its own registers' mean, where they are met.
+Inside each partition the flat hold slack at FF is 7.8 ps, against the
+partition's own 4.3 ps.
 
 =====  ======  ===========  ===========
 Phase  Flops   SS skew      FF skew
 =====  ======  ===========  ===========
-0      21587   85.4         66.4
-1      12849   17.7         12.9
-2      12849   17.7         12.9
-3      12849   17.7         12.9
+0      21587   43.2         40.6
+1      12849   28.4         22.6
+2      12849   28.4         22.6
+3      12849   28.4         22.6
 =====  ======  ===========  ===========
 
 The spacings from phase 0 to 1, 1 to 2, 2 to 3 and 3 to the next phase 0 are
-2325, 2549, 2657 and 2469 ps at SS and 2396, 2527, 2595 and 2482 ps at FF.
-On phase 0 the top's 8738 flops spread over 52.9 ps and partition 0's 12849
-over 17.7 ps at SS.
+2277, 2530, 2652 and 2541 ps at SS and 2380, 2519, 2593 and 2509 ps at FF.
+On phase 0 the top's flops spread over 32.0 ps and partition 0's over 28.4 ps
+at SS. Between the earliest flop of phase 1 and the latest flop of phase 0
+the spacing is 2242 ps at SS, below the 2250 ps that the check applies to the
+phases' mean arrivals.
 
 An earlier trial of the top (top-r01) failed here. Phase 0 spread over 143 ps
 at SS, because partition 0's shift clock pin came about 100 ps late, and hold

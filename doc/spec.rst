@@ -125,54 +125,94 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The outline is sized for 62% utilization after routing from estimates, and it is
-sized again from the first scan netlist.
+The outline is sized for 62% utilization after routing from the routed
+partition of run part-r03, and it keeps under the specification's die area
+goal of 35,000 um2.
 
-=======================================================  ==========
-Item                                                     Area (um2)
-=======================================================  ==========
-68,000 cells as synthesized (about 0.135 um2 each)       9,200
-scan flops (about 11,000, each 0.073 um2 larger)         800
-hold buffers and repair                                  900
-8 SRAMs of 16.72 x 84 um                                 11,236
-total                                                    22,136
-core at 62%                                              35,700
-=======================================================  ==========
+==========================================================  ==========
+Item                                                        Area (um2)
+==========================================================  ==========
+routed cells and taps (part-r03)                            9,930
+8 SRAMs of 16.72 x 84 um                                    11,236
+total                                                       21,166
+core at 62%                                                 34,139
+core of 151.74 x 227.88 um (2,810 sites by 844 rows)        34,579
+die of 152.82 x 228.96 um, 0.54 um outside the core         34,990
+routed cells, taps and SRAMs of part-r04 (61.1%)            21,142
+==========================================================  ==========
 
-An outline of 154 by 232 um (2:3) has 35,728 um2 and gives 62.0%. Buffer 0 is
-a group of four SRAMs against the west edge and buffer 1 one against the east
-edge, each two columns of two macros (168 um tall) whose pins face a shared
-channel. The top-k units fill the middle and the bus flops stand in one column
-at mid-width, with the bus on M6. Pass 2 logic, gather staging and the port
-registers fill the band of about 60 um along the south edge. The bus enters on
-the west edge and leaves on the east edge with bit i at the same height on both.
-Every other partition port is on the south edge.
+The core margin is 0.54 um. With 1.08 um the core under the goal is
+34,170 um2, which the routed partition filled to 62.1%.
+
+Buffer 0 is a group of four SRAMs against the west edge and buffer 1 one
+against the east edge, each two columns of two macros (168 um tall) whose pins
+face a shared channel. The top-k units fill the middle and the bus flops stand
+in one column at mid-width, with the bus on M6. Pass 2 logic, gather staging
+and the port registers fill the band of about 60 um along the south edge. The
+bus enters on the west edge and leaves on the east edge with bit i at the same
+height on both. Every other partition port is on the south edge.
 
 Top
 ~~~
 
-=========================================  ===========
-Item                                       Size (um)
-=========================================  ===========
-four partitions                            4 x 154
-three channels (12 um allowed)             3 x 10
-bus edge columns and core margins          about 24
-die width                                  about 670
-partitions and south strip                 232 + 55
-die height with core margins               about 300
-=========================================  ===========
+Every macro is placed on a 0.576 um grid, a multiple of the M2 to M7 pitches.
+The partitions stand at a step of 163.008 um, their width and a 10 um channel
+rounded up to that grid.
 
-The strip's height is set by the tallest top SRAM (46.8 um) with its halo, and
-its area is only about a third used. Each partition's ingress slice, scan ports
-and port registers lie in the strip under it. The merge, ring, divider and BIST
-lie in the middle, with the 10 SRAMs beside them and the egress pins below.
+=====================================================  ===========
+Item                                                   Size (um)
+=====================================================  ===========
+four partitions                                        4 x 152.82
+three channels (12 um allowed)                         3 x 10.188
+bus edge columns (about 12 each) and core margins      26.36
+die width                                              668.2
+partitions                                             228.96
+south strip                                            65.16
+core margins and grid rounding                         2.61
+die height                                             296.73
+die area (goal 198,500 um2)                            198,275 um2
+=====================================================  ===========
+
+The strip's height is set by routing rather than by the SRAMs. The tallest top
+SRAM (46.8 um) with its halo needs about 55 um, but a strip of that height left
+so little room above the SRAM groups that a trial global route of run top-p09
+overflowed by 10,923 tracks, against 137 at 65.2 um (top-p10). Each
+partition's ingress slice, scan ports and port registers lie in the strip under
+it. The merge, ring, divider and BIST lie in the middle, with the 10 SRAMs
+beside them and the egress pins below.
 
 Partitions route on M1 to M6 with supply pins on M6, and the top routes on M1
-to M7. M8 and M9 carry supply only, in a mesh under bumps at a 50 um pitch,
-alternating VDD and VSS. Each rail's bumps are about 70 um apart, so M8 and M9
-are wide under them and each bump feeds its M9 strap at several points. The
-top's core tree brings the partition clock pins early by the partitions' own
-insertion delay, and the four phases reach their partitions with matched delay.
+to M7, where its M7 straps drop onto the partitions' supply pins. M8 and M9
+carry supply only. The bumps sit on a 50 um grid centred on the die, VDD and
+VSS alternating in both directions, so each rail's bumps are about 70 um apart
+and both nets need wide metal under every bump. Each net has a 2 um M8 strap
+every 10 um and a 1.6 um M9 strap every 5.2 um, because the deck allows at most
+2 um on M9. Each bump feeds the three or four M9 straps of its own net that
+cross its 16 um footprint. The clock trees are described under "Clock trees as
+built".
+
+Cells from the platform's dont-use list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform bars the ``*xp*`` cells, and the layout flows pass that list to
+every stage. Two kinds still appear in the final netlists.
+
+* HB delay cells (``HB1xp67`` to ``HB4xp67``). The clock-tree and routed
+  repairs free them on purpose for hold repair, since they give the most delay
+  for their area. The routed-database repair of the top bars them again,
+  because they take about 3.5 times their FF delay at SS, against 2.6 for a
+  buffer, and the top's port paths were short of setup at SS.
+* Small inverters and gates (``INVxp33``, ``INVxp67``, ``NOR2xp67``,
+  ``NAND2xp67``, and at the top ``OAI21xp5``, ``NAND2xp5``, ``XOR2xp5``). The
+  synthesized netlists hold none. The partition's netlist gains 9,009
+  ``INVxp33`` at the floorplan stage, in the stock flow's timing repair ahead
+  of placement, and the top's gain theirs there and in the repairs' logic
+  rebuilds (cells named ``remap``), although the list is passed to each.
+
+The final partition holds 6,432 ``INVxp33``, 976 ``NOR2xp67``, 247
+``INVxp67``, 33 ``NAND2xp67`` and 3,326 HB cells (run part-r04). Every
+sign-off check passes with them at both levels, the layout checks included
+(drc, lvs, electrical, routing), so they are left in.
 
 Clocks and modes
 ----------------
@@ -190,9 +230,9 @@ Clock                                Source                        Period    Unc
 The slow corner is SS at 0.63 V and 100 C. A clock mux at the root of each
 partition's tree selects ``shift_clk`` when ``test_mode`` and ``scan_en`` are
 both high and ``core_clk`` otherwise, and the top has the same mux with phase 0.
-While ``test_mode`` is high, a second mux clocks the ring domain from a point of
-the top's core tree whose latency matches the core flops. Every clock gate takes
-``scan_en`` on its test enable except the four in the divider.
+While ``test_mode`` is high, a second mux clocks the ring domain from a leaf net
+of the top's core tree. Every clock gate takes ``scan_en`` on its test enable
+except the four in the divider.
 
 Shift clock divider
 ~~~~~~~~~~~~~~~~~~~
@@ -212,8 +252,76 @@ The following rules hold.
 * At most one phase is enabled at a time, and each for one test clock cycle in
   four. The divider asserts both.
 
-The counter, its gates, both stages of its synchronizer and the first stages of
-the other reset synchronizers are not on scan chains.
+The counter, its gates and both stages of all three reset synchronizers are not
+on scan chains. The synchronizers' flops have an asynchronous reset, which no
+scan flop of the kit has.
+
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+The top's tree is built over the top's registers from a BUFx16f (LVT) beside
+the core clock mux, which takes the mux's whole load, with LVT buffers. The
+SRAM clock pins and the partitions' ``core_clk`` pins are taken off the clock
+net before it is built, so the tree builder neither balances the SRAMs nor
+waits for the partitions' insertion delay, and each gets a branch of its own
+afterwards.
+
+* Partition clock pins. Each ``core_clk`` pin is fed from the ``core_clk`` port
+  by its own chain of BUFx16f (LVT), one for about every 60 um of the way, the
+  first beside the port. BUFx4f delay buffers at the pin are added while the
+  pin's arrival plus the partition's insertion delay falls more than 5 ps
+  short of the mean arrival at the top registers that trade data with that
+  partition (its fan-in and fan-out) at SS. The insertion delay is the mean of
+  the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk`` in
+  the partition's slow view, since the maximum runs to the partition's SRAM
+  clocks.
+* SRAM clocks. The SRAMs are grouped by clock gate and by side of the middle,
+  and the second side of a gate gets a copy with the same enable and test
+  enable. A BUFx12f beside each gate drives it, and a BUFx12f at each SRAM
+  clock pin drives the pin. Each group hangs on the tree net within 80 um that
+  arrives latest while leaving the group at least 50 ps ahead of the registers
+  that write its SRAMs at SS. BUFx4f delay buffers, halfway between that net's
+  driver and the group, then bring that margin down to 60 ps or less.
+* Shift phases. Each phase runs from its gate in the divider to its partition's
+  ``shift_clk`` pin through BUFx12f, one for about every 40 um and at least
+  three. Phase 0 clocks partition 0 and, through the core clock mux, the top's
+  registers. A shift-mode stage matches the two at FF, where hold binds, with
+  BUFx4f delay buffers at the mux's phase 0 input when partition 0 is late, or
+  at partition 0's pin when it is early, until the pin's arrival plus the
+  ``max_clock_tree_path`` of ``shift_clk`` in the partition's fast view is
+  within 5 ps of the top's registers. The route to partition 0 is long, and its
+  wires keep about 77% of their SS delay at FF against 44% for the trees, so a
+  match at SS left partition 0 over 100 ps late at FF. Phases 1 to 3 keep their
+  own routes, because only their spacing from phase 0 is bound.
+* Ring domain. In test mode the ring clock mux takes a leaf net of the core
+  tree, and the ring flops hang on a tree of their own behind the mux.
+
+Each partition's tree is built with LVT buffers from a BUFx16f (LVT) beside its
+own root clock mux. Its eight SRAM clock pins are taken off the tree and fed
+from two copies of the bank clock gate, one beside each SRAM group, each
+driven by a BUFx12f and clocked from the level of the root tree that leaves
+the SRAMs nearest to 50 ps ahead of their writers at SS. On the shorter tree
+the earliest level, the root buffer's net, leaves them 45 to 54 ps behind
+their writers at SS (run part-r04), and SRAM input hold is then met with
+64 hold cells. The copies take their test enable from the ``scan_en`` port
+buffer. Each SRAM clock pin has a BUFx4f of its own, 5 um into the rows and
+3 um below the pin. A tap at the row end beside the SRAM's corner, far from a
+strap, dropped VSS by up to 3.9 mV against the partition's 2.8 mV.
+
+===============================================  ======================  ========
+Figure                                           Value                   Run
+===============================================  ======================  ========
+top registers, mean clock latency, SS / FF       471.1 / 275.3 ps        top-r05
+partition ``core_clk`` pins, SS                  196.0 to 211.2 ps       top-r05
+top SRAM clocks ahead of their writers, SS       42 to 83 ps             top-r05
+phase 0 spread at the flops, SS / FF             43.2 / 40.6 ps          top-r05
+spacing of consecutive phases, SS                2,277 to 2,652 ps       top-r05
+spacing of consecutive phases, FF                2,380 to 2,593 ps       top-r05
+partition register latency, SS / FF              279.7 / 176.3 ps        part-r04
+partition SRAM clocks after their writers        45 to 54 / 10 to 16 ps  part-r04
+===============================================  ======================  ========
+
+The partition's SRAM clock offsets are given at SS / FF.
 
 Resets
 ------
@@ -294,8 +402,8 @@ IR drop
 The specification allows 3% static drop on each rail at 1.25 times the power of
 each of two workloads, back-to-back batches and shift with a 50% toggle pattern
 on every chain. Static drop is linear in current, so you have 2.4% at the
-workload's power. The two levels' drops add, and the top takes 2.0% because of
-its thin M9 and sparse bumps.
+workload's power. The two levels' drops add, and the top takes 2.0% because its
+current spreads on M9 from bumps that lie about 70 um apart on each rail.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,6 +411,7 @@ Hold at the SRAM inputs
 The kit's SRAMs need about 50 ps of hold at all corners. Fixing that with five
 buffers of 0.073 um2 on each of the top's 992 SRAM inputs would take about
 362 um2, more than 7% of the top's own cell area (287 um2 of about 4,100 um2)
-before any port or scan hop is fixed. Each SRAM clock pin is therefore tapped
-about 50 ps ahead of the registers that drive it. The write paths can spare that
-setup because they run from a register straight to the SRAM pins.
+before any port or scan hop is fixed. Each SRAM clock pin is therefore clocked
+about 50 ps ahead of the registers that write it (see "Clock trees as built").
+The write paths can spare that setup because they run from a register straight
+to the SRAM pins.
