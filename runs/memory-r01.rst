@@ -53,3 +53,14 @@ check included (2 of 2 items), and the machine kept 8 GiB free at the peak.
 ``make signoff`` runs each level's sign-off at ``SIGNOFF_CORES`` threads,
 4 unless set, one run at a time and nothing else beside them. The
 partition's run (part-r04) needed 15.2 GiB for its checks at 8 threads.
+
+Two runs side by side
+---------------------
+
+A release run of the partition at 4 threads beside the top's release run at
+4 threads did not fit: the kernel's out-of-memory killer stopped the
+partition's sign-off process itself at 14.6 GB resident (exit 137), about
+45 minutes in, while the top's run held its timing sessions. The top's run,
+which then had no partition report to read, was stopped by hand. One
+sign-off run at a time is therefore a rule of ``make signoff``, not only
+advice.
