@@ -141,10 +141,10 @@ phase       ``shift_clk`` of ``u_part1`` and ``u_part2`` swapped in   the phase 
 Results
 -------
 
-The runs below used the default databases, the routed partition and the routed
-top, with the listings that the layout flow wrote beside them. Without taps,
-fill and decaps the partition netlist has 64,358 cells and the top's own
-netlist 48,976, so the block runs 306,408 cells.
+The runs below used the default databases, the routed partition of run
+part-r04 and the routed top of run top-r05, with the listings that the layout
+flow wrote beside them. The figures were the same on the layouts of part-r03
+and top-r04.
 
 The memory test passes. BIST_DONE was read 2,676 core cycles after the apply,
 and the final STATUS was ``0x0001``. The SRAMs were accessed on 2,560
