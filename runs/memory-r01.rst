@@ -64,3 +64,20 @@ partition's sign-off process itself at 14.6 GB resident (exit 137), about
 which then had no partition report to read, was stopped by hand. One
 sign-off run at a time is therefore a rule of ``make signoff``, not only
 advice.
+
+The top's release run
+---------------------
+
+The release run of the top, at 4 threads with nothing else beside it, failed
+its mutant check the same way: a proof was killed for want of memory::
+
+  FAIL  mutants      1 of 2 items passed, 3616 s
+        fail all: 76.667 % (at least 85), 23 of 30 caught
+        note: survivors were not tried for differences that no output uses:
+        yosys exited with -9
+
+The command's own process held 13.3 GB in that run against 9.5 GB in
+top-r05, and the killed proof 15.4 GB. So 4 threads fitted once and failed
+once: the run that reliably fits this machine is not yet found. The next
+attempt is 3 threads, alone; the run was stopped after the failure, before
+its drc check.

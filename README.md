@@ -11,66 +11,96 @@ with staggered-clock scan and memory BIST.
 
 ![Routed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_routed.png)
 
-The picture is the routed top of run top-r04, drawn by
-`make top-image TOP_STAGE=6_final`.
+The picture is the routed top of run top-r05, drawn by
+`make top-image TOP_STAGE=6_final`. The routed partition of run part-r04,
+drawn by `make partition-routed-image`, is in
+[doc/images/ecr_partition_routed.png](doc/images/ecr_partition_routed.png).
 
 ## State
 
-Both levels are routed, streamed to GDS and run through the whole sign-off
-command. The partition is **signed off** (SIGNOFF PASS, run part-r03). The top
-is **not signed off**: its sign-off run passes 27 checks, leaves hold on
-input-port paths open as `signoff/pending` lists it, and fails the mutant check
-because that check's proofs were killed for want of memory beside the drc
-check; alone, as CI runs it, the mutant check passes (run top-r04). The layout figures
-below come from commit df26893, the partition's from 1435569.
+Both levels are **signed off**. Each passed one whole run of the sign-off
+command in every mode, with the shift workload run again for power and drop:
+the partition in run part-r04 (layout of commit 7376623, 28 checks passed),
+the top in run top-r05 (layout of commit beafda4, 29 checks passed, its four
+partitions those of part-r04). Both die areas meet the specification's goals.
+The shift simulation of all 40 chains and the memory test of all 42 SRAMs pass
+on the final netlists, and flat timing across the hierarchy passes with the
+shift phases measured. The figures below come from those runs; the records
+are in runs/. Release 1.0 is not declared yet (see "Release").
 
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. None was made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | sign-off bench check |
-| Setup and hold, partition, every mode at SS, TT and FF | met | setup +29.9 ps at SS, hold +8.1 ps at FF | part-r03 |
-| Setup, top, every mode at SS, TT and FF | met | met in every mode and corner (sign-off slack check) | top-r04 |
-| Hold, top, every mode | met | **open**: input-port paths miss by up to 13.6 ps (func), 14.6 ps (capture) and 21.0 ps (shift) at FF | top-r04 |
-| Static drop, partition | 0.4% | 0.24% functional, 0.04% shift workload | part-r03 |
-| Static drop, top | 2.0% | 1.93% VDD, 1.89% VSS functional workload; 1.91% shift workload | top-r04 |
-| Hold cells | under 7% of the block's cell area | 3.47% of the block (2.26% partition, 10.41% of the top's own) | part-r03, top-r04 |
-| SLVT share | at most 28% of the block's cells | 7.9% | part-r03, top-r04 |
-| Partition utilization after routing | 62% | 60.6% | part-r03 |
-| Shift phases at the flops, SS and FF | skew within 120 ps, spacing 2.5 ns within 250 ps | phase 0 skew 85.4 ps, spacings 2,325 to 2,657 ps | `make flat-timing`, top-r04 |
-| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, every word written and read, STATUS 0x0001 | `make memory-test`, top-r04 |
-| Line and branch coverage | 90% | 99.1% lines, 98.4% branches | part-r03 |
-| Partition size at first synthesis | 68,000 cells planned | 56,497 cells at `TOPK_UNITS` = 16 | part-s02 |
-| Top size at synthesis | 30,000 cells planned | 30,963 | sign-off size check |
+| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | top-r05 (sign-off goals) |
+| Setup, partition, every mode, SS / TT / FF | met | +32.7 / +143.4 / +198.7 ps (func and capture); shift +4,937 ps at SS | part-r04 |
+| Hold, partition, every mode, SS / TT / FF | met | +16.9 / +10.1 / +4.1 ps (worst of all modes) | part-r04 |
+| Setup, top, every mode, SS / TT / FF | met | +21.4 / +118.9 / +164.3 ps (func and capture); shift +82.8 ps at SS | top-r05 |
+| Hold, top, every mode, SS / TT / FF | met | +10.1 / +7.6 / +0.2 ps (worst of all modes) | top-r05 |
+| Input-port budgets of the top | as sign-off reads them | met in every mode and corner, worst `act_in[171]` hold at FF +0.16 ps | top-r05 |
+| Clock slew at the register pins, TT | at most 60 ps | 26.7 ps partition, 28.9 ps top | part-r04, top-r05 |
+| Port registers from the mean | within 37 ps | 18.6 ps partition, 19.0 ps top (SS) | part-r04, top-r05 |
+| Bus crossing latency | at most 7 cycles | 6 cycles, checked every cycle by the testbench | top-r05 (sign-off bench) |
+| Static drop, partition | 0.4% | 0.23% functional, 0.035% shift workload | part-r04 |
+| Static drop, top | 2.0% | 1.92% VDD, 1.87% VSS functional; 0.43% VDD, 0.41% VSS shift workload | top-r05 |
+| Drop of both levels at 1.25 times the power | 3% | 2.70% VDD, 2.61% VSS functional; 0.57% / 0.56% shift | drop-r01 |
+| Hold cells | under 7% of the block's cell area | 2.81% of the block (2.09% partition, 7.21% of the top's own) | part-r04, top-r05 |
+| SLVT share | at most 28% of the block's cells | 5.2% | part-r04, top-r05 |
+| Partition utilization after routing | 62% | 61.1% | part-r04 |
+| Partition die area | at most 35,000 um2 | 34,990 um2 (152.82 x 228.96 um) | part-r04 |
+| Top die area | at most 198,500 um2 | 198,274 um2 (668.196 x 296.73 um) | top-r05 |
+| Shift phase skew at the flops, SS / FF | within 120 ps | phase 0: 43.2 / 40.6 ps; phases 1 to 3: 28.4 / 22.6 ps | `make flat-timing`, top-r05 |
+| Shift phase spacing, SS / FF | 2.5 ns within 250 ps | 2,277 to 2,652 ps / 2,380 to 2,593 ps (phase means) | `make flat-timing`, top-r05 |
+| Scan data toggle rate of the shift workload | 50% on every chain | 0.500 to 0.501 of the shift pulses (each chain's quietest flop) | `make scan-toggle`, part-r04, top-r05 |
+| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, STATUS 0x0001 | `make memory-test`, top-r05 |
+| Shift simulation, final netlists | every chain | 40 chains, every bit checked, 0 errors | `make scan-shift-final`, top-r05 |
+| Line and branch coverage | 90% | 99.2% lines, 97.4% branches (top); 99.1% / 98.4% (partition) | top-r05, part-r04 |
+| Mutants caught, all / control | 85% / 70% | 90% / 70% top, 90% / 80% partition | top-r05, part-r04 |
+| Cells, partition | 68,000 planned | 56,285 logic cells, 63,828 placed | part-r04 |
+| Cells, top | 30,000 planned | 29,972 logic cells, 44,193 placed | top-r05 |
+| Cells in all | 4 x 68,000 + 30,000 planned | 255,112 logic cells | top-r05 |
+| SRAMs | 42 | 32 in the partitions, 10 in the top | top-r05 |
 
-Sixteen top-k units give 56,500 cells a partition, short of the planned 68,000.
-`TOPK_UNITS` stays at 16, which is the top of its range, so the corrected
-planned size of a partition is about 56,500 cells. Nothing is padded and no
-function is cut.
+Sixteen top-k units give 56,300 cells a partition, short of the planned 68,000.
+`TOPK_UNITS` stays at 16, which is the top of its range. Nothing is padded and
+no function is cut.
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so every
-figure that involves an SRAM path or SRAM power is an estimate.
+figure that involves an SRAM path or SRAM power, the drop included, is an
+estimate. The SRAMs' power counts at least the specification's figures (3 mW
+for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 
 ### What is open
 
-- Hold on the top's input ports (`act_in`, `ing_data`, `cw_tready`,
-  `gl_tready`). The ports' minimum budget of 0 counts from the mean clock
-  arrival of the top's registers, whose tree reaches about 530 ps at SS, and
-  the 5% derates then open a gap of about 55 ps at FF between the reference
-  register and the capturing one. The same paths are within a few ps of their
-  setup budget at SS, so hold delay on them costs setup. Three attempts and
-  their figures are in runs/top-r02.rst and runs/top-r03.rst.
-- The mutant check at the top runs out of memory inside the full sign-off run
-  on this 47 GB machine (its proofs exit -9) and passes when run alone.
-- Shift mode makes that gap wider, because the top's registers take phase 0
-  through the core clock mux and six delay buffers that match partition 0.
+- Release 1.0 is not declared: the top's release run failed its mutant check
+  because a proof was killed for want of memory at 4 threads, though the
+  top's run of record (top-r05) passed at 4 threads (runs/memory-r01.rst). A
+  thread count that fits every time is not yet found; 3 is the next to try.
+- `make signoff` has not been run as one target from a clean checkout. Its
+  steps were run one by one on the build of commit beafda4 (sign-off of both
+  levels and their shift variants, `scan-toggle`, `routed-check`,
+  `flat-timing`, `memory-test`, `scan-shift-final`), and a clean clone
+  rebuilt both routed layouts byte for byte.
+- CI takes 44 to 49 minutes, well inside its limit of 180 but above the 30
+  aimed at; the top's mutant check is 23 minutes of it.
+- The top's hold slack at FF on `act_in` is +0.16 ps in sign-off, against
+  +9.7 ps in the project's route report of the same layout. The two extract
+  the wires apart and so pick different reference registers for the port
+  budgets. The margin is met but thin (runs/top-r05.rst).
+- The spacing between phases 0 and 1 at SS is 2,277 ps between the phases'
+  mean arrivals; between the earliest flop of phase 1 and the latest of
+  phase 0 it is 2,242 ps, 8 ps short of 2,250 ps. The specification's figure
+  is read at the phases' means, as the flat timing check judges it.
+- The partition's SRAM clocks come 45 to 54 ps after the registers that write
+  them at SS, where the plan puts them about 50 ps ahead. SRAM setup and hold
+  are met (runs/part-r04.rst).
+- The flow leaves cells of the platform's dont-use list in the netlists (HB
+  delay cells on purpose, small inverters and gates from the stock flow's
+  repair), which pass every sign-off check (runs/cells-r01.rst).
 - A build of the top with `TOP_BUILD` pointing at another folder gave another
-  clock tree from an equal placed database, while a clean clone of the
-  repository rebuilt the routed top exactly. The cause was not found.
-- The project's one-corner route report reads the capture-mode setup of the
-  `gl_tready` paths a few ps lower than sign-off, because it picks another
-  reference register for the port budgets.
+  clock tree from an equal placed database in an earlier run (top-r03), while
+  clean clones rebuild the routed top exactly. The cause was not found.
 
 ## Running it
 
@@ -92,21 +122,52 @@ every mode and corner, hold cells, SLVT share and utilization, against the
 misses that `signoff/pending` lists, and a check on spoiled reports), the
 floorplan and scan checks, the shift simulation through all 40 chains of the
 placed netlists, `signoff run --early` on each placed level and the equivalence
-proof of each placed netlist. Each step's log is in `build/ci/`.
+proof of each placed netlist. Each step's log is in `build/ci/`. In a clean
+clone of commit 6e4ba35, with an empty `HOME` and `CI=true`, `.ci/run` passed
+all 19 steps in 49 minutes (2,954 s) while a sign-off run shared the machine;
+the routed DEFs of both levels came out byte for byte equal to those of runs
+part-r04 and top-r05.
 
 The whole sign-off is
 
     make signoff
 
 which runs `signoff run` in full at both levels, each again with the shift
-workload for power and drop (the variant `-shift`), then the routed check,
-flat timing across the hierarchy with the shift-phase measurement
+workload for power and drop (the variant `-shift`), then the toggle rate of
+the shift workload on every chain (`make scan-toggle`), the routed check, flat
+timing across the hierarchy with the shift-phase measurement
 (`make flat-timing`), the memory test on the final netlists
 (`make memory-test`) and the shift simulation on the final netlists
-(`make scan-shift-final`), each with its bad inputs. It takes about an hour and
-a half, most of it in the sign-off runs.
+(`make scan-shift-final`), each with its bad inputs. Sign-off runs at
+`SIGNOFF_CORES` threads (4), one run at a time with nothing else beside it:
+the top's mutant proofs need about 27 GiB there, and one of its runs at 4
+threads still ran out of memory (runs/memory-r01.rst). The top's run of
+record took 85 minutes, the partition's 25 at 8 threads.
+
+The views for chip integration are built by
+
+    make handoff
+
+after `make partition-final top-final`, into `build/handoff/`
+([doc/handoff.rst](doc/handoff.rst)). It ran from the clean clone above in
+26 s.
 
 Other targets: `make partition-final`, `make top-final`, `make help`.
+
+## Release
+
+Release 1.0 is **not declared**. The partition's release run
+(`signoff run --release`, which allows no open item and compares every
+recorded figure with runs/signoff.csv) passed at commit b88359a in 26 minutes
+at 8 threads:
+
+    SIGNOFF PASS ecr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run at the same commit, at 4 threads and alone, passed
+every check up to the mutant check, which failed because one of its proofs
+was killed for want of memory (23 of 30 mutants caught, where the run of
+record caught 27). It was stopped there, before its drc check. Release 1.0
+waits for a top release run that fits the machine's memory.
 
 ## Documents
 
@@ -121,4 +182,5 @@ Other targets: `make partition-final`, `make top-final`, `make help`.
 | [doc/flat_timing.rst](doc/flat_timing.rst) | flat timing across the partitions and the shift phases |
 | [doc/memory_test.rst](doc/memory_test.rst) | the memory test on the final netlists |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
 | [runs/](runs/) | the run table, sign-off figures (runs/signoff.csv) and run records |
