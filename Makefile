@@ -37,8 +37,9 @@ bench:
 	sh tests/bench/run.sh
 
 # Sign-off's function checks at each level: sources, bench, coverage, mutants
-# Keep sign-off at 4 threads: the top's mutant proofs took 26.6 GiB there,
-# and at 6 threads beside the drc check they ran out of memory.
+# Keep sign-off at 4 threads or fewer, one run at a time: the top's mutant
+# proofs took 26.6 GiB at 4, ran out of memory at 6 beside the drc check, and
+# once at 4 as well (runs/memory-r01.rst).
 SIGNOFF_CORES ?= 4
 .PHONY: function-top function-partition
 function-top:
