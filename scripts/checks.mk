@@ -56,17 +56,46 @@ routed-check-bad:
 
 # Sign-off of both levels, each in full and with the shift workload for power
 # and drop, then the project's own checks of the routed block. The top's run
-# reads the partition's, so the partition goes first.
+# reads the partition's, so the partition goes first. One sign-off run at a
+# time, with nothing else beside it (runs/memory-r01.rst, runs/memory-r02.rst).
 SIGNOFF_SHIFT = -D variant=-shift -D power_mode=shift -D workload=test=shift --only power,ir
+# Threads of each level's run: the partition's checks took 15.2 GiB at 8, the
+# top's 46.6 GiB at 4, on a 47.2 GiB machine
+SIGNOFF_PART_CORES ?= 8
+SIGNOFF_TOP_CORES  ?= 4
+# --release applies the release bars to both full runs
+SIGNOFF_RELEASE ?=
+# Memory and swap that the top's run needs at SIGNOFF_TOP_CORES threads: the
+# mutant check's two 16-17 GB proof builds and the command's own 14.7 GB
+# process met, beside the other checks, at more than the machine's memory
+SIGNOFF_TOP_MIN_GIB ?= 72
+
+# The layouts that sign-off judges, built as CI builds them, each level at
+# the thread count of its runs of record; on a built tree the flow's stages
+# are up to date and only the reports run again
+.PHONY: signoff-layouts signoff-memory
+signoff-layouts:
+	$(MAKE) partition-place partition-views NUM_CORES=8
+	$(MAKE) partition-final partition-routed-views partition-route-report NUM_CORES=8
+	$(MAKE) top-place NUM_CORES=4
+	$(MAKE) top-final top-route-report NUM_CORES=4
+
+# Stops before a run that the machine's memory and swap can't hold
+signoff-memory:
+	@awk -v need=$(SIGNOFF_TOP_MIN_GIB) '/^(MemTotal|SwapTotal):/ { kib += $$2 } \
+	  END { gib = kib / 1048576; \
+	    if (gib < need) { printf "signoff-memory: %.1f GiB of memory and swap, the top needs %d\n", gib, need; exit 1 } \
+	    printf "signoff-memory: %.1f GiB of memory and swap, at least %d\n", gib, need }' /proc/meminfo
 
 .PHONY: signoff signoff-partition signoff-top
-signoff-partition:
-	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_CORES) --record
-	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_CORES) --record
+signoff-partition: signoff-layouts
+	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_PART_CORES) --record $(SIGNOFF_RELEASE)
+	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_PART_CORES) --record
 
 signoff-top: signoff-partition
-	signoff run signoff/ecr_router.toml -j $(SIGNOFF_CORES) --record
-	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_CORES) --record
+	$(MAKE) signoff-memory
+	signoff run signoff/ecr_router.toml -j $(SIGNOFF_TOP_CORES) --record $(SIGNOFF_RELEASE)
+	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_TOP_CORES) --record
 
 # Scan data toggle rate of the shift workload on every chain, from the
 # activity of each level's shift run; the bad case has a quiet chain

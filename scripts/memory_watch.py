@@ -2,10 +2,12 @@
 """Peak memory of each check of a sign-off run
 
 Samples every process whose working folder lies under the run's folder
-(build/signoff/NAME/CHECK/...) and sums their resident memory by check, and
+(build/signoff/NAME/CHECK/...) and sums the memory they hold (resident and
+swapped out) by check, and
 the sign-off command's own process beside them.
 It stops when the process given by --pid ends, then writes a table of each
-check's peak, the machine's peak in use and the peak of the run as a whole.
+check's peak, the machine's peak in use, the swap's peak in use and the
+peak of the run as a whole.
 """
 import argparse
 import os
@@ -14,14 +16,16 @@ import time
 
 
 def resident_kib(pid):
+    """Memory that a process holds: resident, plus what was swapped out"""
+    held = 0
     try:
         with open(f"/proc/{pid}/status") as status:
             for line in status:
-                if line.startswith("VmRSS:"):
-                    return int(line.split()[1])
+                if line.startswith(("VmRSS:", "VmSwap:")):
+                    held += int(line.split()[1])
     except OSError:
         return 0
-    return 0
+    return held
 
 
 def machine_used_kib():
@@ -30,7 +34,8 @@ def machine_used_kib():
         for line in meminfo:
             key, value = line.split(":", 1)
             values[key] = int(value.split()[0])
-    return values["MemTotal"] - values["MemAvailable"], values["MemTotal"]
+    return (values["MemTotal"] - values["MemAvailable"], values["MemTotal"],
+            values["SwapTotal"] - values["SwapFree"], values["SwapTotal"])
 
 
 def sample(root):
@@ -61,6 +66,7 @@ def main():
     peaks = {}
     total_peak = 0
     machine_peak = 0
+    swap_peak = 0
     samples = 0
     started = time.time()
     while os.path.exists(f"/proc/{args.pid}"):
@@ -69,15 +75,16 @@ def main():
         for check, kib in by_check.items():
             peaks[check] = max(peaks.get(check, 0), kib)
         total_peak = max(total_peak, sum(by_check.values()))
-        used, machine_total = machine_used_kib()
+        used, machine_total, swap_used, swap_total = machine_used_kib()
         machine_peak = max(machine_peak, used)
+        swap_peak = max(swap_peak, swap_used)
         samples += 1
         time.sleep(args.every)
 
     if not samples:
         sys.exit(f"memory_watch: process {args.pid} was gone before the first sample")
     with open(args.out, "w") as out:
-        out.write(f"# peak resident memory under {args.root}, {samples} samples every {args.every} s, "
+        out.write(f"# peak memory held (resident and swapped) under {args.root}, {samples} samples every {args.every} s, "
                   f"{(time.time() - started) / 60:.1f} min\n")
         out.write("check\tpeak_gib\n")
         for check, kib in sorted(peaks.items(), key=lambda item: -item[1]):
@@ -85,6 +92,8 @@ def main():
         out.write(f"all checks at once\t{total_peak / 2**20:.2f}\n")
         out.write(f"machine in use\t{machine_peak / 2**20:.2f}\n")
         out.write(f"machine total\t{machine_total / 2**20:.2f}\n")
+        out.write(f"swap in use\t{swap_peak / 2**20:.2f}\n")
+        out.write(f"swap total\t{swap_total / 2**20:.2f}\n")
     print(f"memory_watch: wrote {args.out}")
 
 
