@@ -1,19 +1,17 @@
 Design review
 =============
 
-Before design work started, the plan was checked against the requirements by
-working concrete cases through it: area and pin counts against the floorplan,
-timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Each row below is a fault that was shown with its failing
-case, followed by the fix now in the specification and the test or run that
-covers it. R1 to R14 came from the first pass over the plan. S1 to S3 came from
-a second pass over the shift clock divider and the memory test, after the first
-fixes were in.
+Before design work started, the design was checked against the requirements
+by working concrete cases through it. The cases covered area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power arrangements, and the design's own hazards. Each row below is a fault
+that was shown with its failing case, followed by the fix now in the
+specification and the test or run that covers it. R1 to R14 came from the first
+pass. S1 to S3 came from a second pass over the shift clock divider and the
+memory test, after the first fixes were in.
 
 Bench runs are named by their plusargs (``test=stall`` and so on), and sign-off
-checks and groups as the sign-off command reports them. Items marked *planned*
-are scripts of the project that do not exist yet. They are listed in
-`State of the covering items`_.
+checks and groups as the sign-off command reports them.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +30,10 @@ are scripts of the project that do not exist yet. They are listed in
      - serious
      - Each phase is a gated pulse of ``test_clk`` (two-bit counter with
        one-hot enables into four clock gates), low whenever ``test_clk`` is low.
-     - Shift simulation of all 40 chains (``make scan-shift``, on the placed
-       netlists until routed ones exist), with every change between capture
-       and shift. Assertions in ``ecr_shift_divider``. ``test=shift`` checks
+     - Shift simulation of all 40 chains on the placed netlists
+       (``make scan-shift``) and on the final netlists
+       (``make scan-shift-final``), with every change between capture and
+       shift. Assertions in ``ecr_shift_divider``. ``test=shift`` checks
        that each output moves only on its own phase.
    * - R2
      - The second stage of the test reset synchronizer would be a scan flop on
@@ -91,16 +90,18 @@ are scripts of the project that do not exist yet. They are listed in
        bump has several source points, and the drop is estimated at placement
        before the grid is kept.
      - Sign-off ``ir`` at both levels on the functional workload, and on the
-       shift workload as the variant ``-shift`` (``make signoff``). Placement
-       estimates in runs/top-p14 and part-p09.
+       shift workload as the variant ``-shift`` (``make signoff``), passed in
+       runs part-r04 and top-r05. Placement estimates in runs top-p14 and
+       part-p09.
    * - R8
      - The top's 10 SRAMs have 992 inputs that need about 50 ps of hold. At
        five buffers a pin that is 362 um2, over 7% of the top's own cell area
        before ports and scan hops.
      - serious
-     - Each SRAM clock is tapped about 50 ps ahead of its launching registers,
-       and HB delay cells are allowed. The 7% applies to the whole block's cell
-       area and is reported for each level and by cause.
+     - Each top SRAM clock is tapped about 50 ps ahead of its launching
+       registers, and HB delay cells are allowed. The 7% applies to the whole
+       block's cell area and is reported for each level and by cause. The
+       block's hold cells take 2.81% of its cell area.
      - Hold cells by cause in ``make partition-route-report`` and
        ``make top-route-report``, judged for the whole block by
        ``make routed-check`` (runs part-r04 and top-r05). Sign-off ``slack``
@@ -130,9 +131,9 @@ are scripts of the project that do not exist yet. They are listed in
        about 800 um2 and SRAM hold buffers about 400 um2, so the first placement
        reads about 64% before the clock tree and repair.
      - moderate
-     - The outline is about 154 by 232 um, sized with scan, hold and repair
-       allowances and sized again from the scan netlist. 62% is judged after
-       routing.
+     - The outline is 152.82 by 228.96 um (34,990 um2), sized from the routed
+       partition with scan, hold cells and repair in place. 62% is judged
+       after routing, and run part-r04 reaches 61.1%.
      - ``make check-floorplan`` (utilization at placement) and
        ``make routed-check`` (after routing)
    * - R12
@@ -205,7 +206,7 @@ Item                                                     State
 assertions in ``ecr_shift_divider``                      exist
 ``tests/unit/ecr_shift_divider_tb.sv``                   exists, run by ``make unit``
 sign-off checks (``slack``, ``ir``, ``crossings``,       run in full at both levels and passed (runs
-``gatesim``, ``size``)                                   part-r04 and top-r05); function and early
+``gatesim``, ``size``)                                   part-r04 and top-r05), function and early
                                                          checks in CI
 bench runs (``test=workload`` to ``test=shift``)         exist, run in CI
 ``make check-floorplan``                                 exists, run in CI at both levels

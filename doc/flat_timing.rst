@@ -159,9 +159,6 @@ Results
 
 On sign-off's parasitics of runs top-r05 and part-r04 (the default inputs)
 the check passes. Each session took under 16 s and 1.9 GB with four threads.
-The open-source timer, run once on shift mode at SS of an earlier trial as a
-cross-check, gave the same setup slack and clock arrivals within 1 ps at four
-flops in the top and in the partitions, in 256 s and 4.3 GB.
 
 =======  ======  =========  ===========  =========  =========  ==========  =========
 Mode     Corner  Setup reg  Setup cross  All paths  Hold reg   Hold cross  All paths
@@ -176,8 +173,8 @@ shift    FF      1752.2     1752.2       732.1      7.8        14.5        -5.9
 
 Figures are slack in ps. The worst of all paths are port paths, which each
 level's sign-off times against its own registers' mean, where they are met.
-Inside each partition the flat hold slack at FF is 7.8 ps, against the
-partition's own 4.3 ps.
+Inside each partition the flat hold slack at FF is 7.8 ps, against 4.1 ps in
+the partition's own sign-off (run part-r04).
 
 =====  ======  ===========  ===========
 Phase  Flops   SS skew      FF skew

@@ -32,8 +32,8 @@ and is current, and stops with the command to run if one is not.
 
 The views are gathered in ``build/handoff.partial/``, which is renamed to
 ``build/handoff/`` only when every step has passed. A failed run therefore
-leaves no ``build/handoff/`` behind. The whole run takes about 25 s, with one
-extraction session of 4 threads for each level.
+leaves no ``build/handoff/`` behind. The run uses one extraction session of
+4 threads for each level.
 
 What you get
 ------------
@@ -148,9 +148,10 @@ Constraints
 ~~~~~~~~~~~
 
 The constraints of ``func``, ``shift`` and ``capture`` are copies of the
-project's own for each level. Every one of them sources ``/opt/signoff/sdc.tcl``
-for the procedure ``at_mean_arrival``, so you need that file to read them
-unchanged. The target fails if a sourced file is missing.
+project's own for each level. Every one of them sources a file of SDC
+procedures from the sign-off command's installation for ``at_mean_arrival``,
+so you need that file to read them unchanged. The target fails if a sourced
+file is missing.
 
 Pin order
 ~~~~~~~~~
@@ -217,8 +218,8 @@ Case              Input                                                       Mu
 Results
 -------
 
-``make handoff`` ran on the routed databases of the new outline that were in
-``build/`` at the time, and passed. All views are listed in the manifest.
+``make handoff`` passed on the routed layouts of runs part-r04 and top-r05, in
+26 s. All views are listed in the manifest.
 
 ==========================  ===========================  ===========================
 Figure                      ``ecr_partition``            ``ecr_router``
@@ -238,11 +239,10 @@ GDS                                                      190,697,554 bytes,
 ==========================  ===========================  ===========================
 
 The LEF and the three models matched the files that the top's sign-off names,
-and the LEF matched the routed partition's die and all 1,613 pins. Before the
-partition and the top were rebuilt, the target stopped at its first check, once
-because the partition's views were older than its routed database and once
-because its new LEF was newer than the routed top. On copies of the inputs it
-also stopped on a missing TT model, on a partition GDS newer than the top's and
+and the LEF matched the routed partition's die and all 1,613 pins. The target
+stopped at its first check on stale inputs (partition views older than the
+routed partition, a partition LEF newer than the routed top) and, on copies of
+the inputs, on a missing TT model, on a partition GDS newer than the top's and
 on an input touched during the run. ``make handoff-bad`` failed all six cases
 as it must.
 

@@ -5,19 +5,18 @@ The chip places eight ``ecr_router`` blocks, one for each expert cluster. Each
 block is a top level with four instances of the hardened partition
 ``ecr_partition`` in a row over a strip that holds the top's own logic and ten
 SRAMs, and it is handed over as one layout. The ports, formats and registers
-are given in *Interface of the expert-choice router*. This page gives what you
-need to place, clock, supply and test the block in the chip.
+are given in *Interface of the expert-choice router*.
 
-Every layout figure on this page comes from the run named beside it: part-r04
-for the partition and top-r05 for the top, both signed off.
+Every layout figure on this page comes from the run named beside it, part-r04
+for the partition and top-r05 for the top. Both levels are signed off.
 
 Hand-off views
 --------------
 
 Build both routed levels first (``make partition-final top-final``). Then
 ``make handoff`` collects every view in ``build/handoff/`` and lists each file
-with its size, md5 sum and origin in ``build/handoff/MANIFEST.txt``. The
-hand-off page gives the file-by-file list.
+with its size, md5 sum and origin in ``build/handoff/MANIFEST.txt``.
+*Hand-off views* gives the file-by-file list.
 
 ================================================================  =========
 View                                                              Level
@@ -46,7 +45,7 @@ command's installation, so you need that file to read them unchanged.
 Placement
 ---------
 
-The die is 668.2 by 296.73 um (198,275 um2), with the core 1.08 um inside it.
+The die is 668.196 by 296.73 um (198,274 um2), with the core 1.08 um inside it.
 The four partitions are placed R0 in a row, flush with the top of the core,
 with a channel of about 10 um between them and a column of about 12 um at each
 end for the activation bus flops. The strip below them is 65.2 um tall.
@@ -112,8 +111,8 @@ Activation bus
 ~~~~~~~~~~~~~~
 
 ``act_out`` is ``act_in`` delayed by exactly 6 ``core_clk`` cycles, one
-register stage at each block edge and one in each partition, against the 7
-that the bus owner allows. The stages are not reset, so ``act_out`` is unknown
+register stage at each block edge and one in each partition, against the
+specification's 7. The stages are not reset, so ``act_out`` is unknown
 for the first 6 cycles after power-up and after a test.
 
 Clocks
@@ -129,14 +128,14 @@ Port           Frequency   Runs
 
 Inside the block, ``core_clk`` drives three kinds of branch. The top's tree
 starts at the core clock mux, which selects phase 0 of the shift clock in
-shift mode, and reaches the top's registers. Each partition's ``core_clk`` pin
-has a branch of its own from the port, BUFx16f (LVT) repeaters about every
-60 um and, where the pin would come too early, BUFx4f delay buffers. The pin
-then leads the top registers that trade data with that partition by the
-partition's own insertion delay, so the partition's flops are clocked with
-them at SS. The SRAM clocks leave the top's tree
-through their clock gates on branches of their own, ahead of the registers
-that write the SRAMs.
+shift mode, and reaches the top's registers through a BUFx16f right after the
+mux and LVT tree buffers. Each partition's ``core_clk`` pin has a branch of
+its own from the port, with LVT BUFx16f repeaters about every 60 um and, where
+the pin would come too early, BUFx4f delay buffers. The pin then leads the top
+registers that trade data with that partition by the partition's own
+insertion delay, so the partition's flops are clocked with them at SS. The
+SRAM clocks leave the top's tree through their clock gates on branches of
+their own, ahead of the registers that write the SRAMs.
 
 =============================================  ==================  =======
 Figure                                         Value               Run
@@ -145,6 +144,9 @@ top registers, mean clock latency, SS / FF     471.1 / 275.3 ps    top-r05
 partition ``core_clk`` pins, SS                196.0 to 211.2 ps   top-r05
 top SRAM clocks ahead of their writers, SS     42 to 83 ps         top-r05
 =============================================  ==================  =======
+
+The latency is sign-off's mean, and the other two figures come from the top's
+route report (``make top-route-report``).
 
 The mean latency of the top's registers is the insertion delay that your tree
 must allow for at the ``core_clk`` pin, and it is the latency that the port
@@ -160,14 +162,13 @@ buffers, at that mux input or at partition 0's pin, match the two at FF. In
 top-r05 phase 0 spread over 43.2 ps at SS and 40.6 ps at FF, phases 1 to 3
 over 28.4 and 22.6 ps, and each phase followed the one before by 2,277 to
 2,652 ps at SS and 2,380 to 2,593 ps at FF (mean arrivals), against the
-specification's 2.5 ns within 250 ps. Phase 0 reaches the top's registers
-at 729 ps at SS and 398 ps at FF (sign-off's mean arrival). ``ring_clk`` feeds the control ring through the ring
-clock mux, which takes a leaf of the top's core tree instead while
-``test_mode`` is high.
+specification's 2.5 ns within 250 ps.
 
-``ring_clk`` reaches the ring's registers at 117.6 ps at SS and 71.4 ps at
-FF (top-r05). Every clock's budgets count from its own registers' mean
-arrival in the same way.
+``ring_clk`` feeds the control ring through the ring clock mux, which takes a
+leaf of the top's core tree instead while ``test_mode`` is high. The budgets
+of phase 0 and ``ring_clk`` count from their own registers' mean arrival in
+the same way as those of ``core_clk``. The top's route report gives both
+means in every mode and corner.
 
 Port budgets
 ------------
@@ -409,7 +410,8 @@ M9     supply only, a 1.6 um strap of each net every 5.2 um, under the bumps
 
 The static drop is counted from the bumps at the typical corner (0.7 V). The
 specification allows 3% at 1.25 times the workload's power, which is 2.4% at
-that power, split between the levels because their drops add.
+that power, split between the levels because their drops add. The drop and
+power figures below are estimates (see "What is an estimate").
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +457,7 @@ views.
 What is open
 ------------
 
-* Both levels are signed off (part-r04, top-r05). The hold margin on
-  ``act_in`` at FF is thin (see "Port budgets").
+* Both levels are signed off (part-r04, top-r05), and release 1.0 is not
+  declared yet. The hold margin on ``act_in`` at FF is thin (see "Port
+  budgets").
 * The hand-off holds no abstract or timing model of the whole block.

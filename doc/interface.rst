@@ -82,7 +82,8 @@ Beat  Content                             Lane j, bits [16j+15:16j]
 
 The block frames batches by counting beats. ``ing_last`` is expected on beat
 1023 and nowhere else. A beat where it disagrees with the count sets the sticky
-``FRAME_ERR`` bit of the status word; the beat itself is taken as the count says.
+``FRAME_ERR`` bit of the status word, and the beat itself is taken as the count
+says.
 
 ``ing_ready`` is high inside a batch (beats 1 to 1023 are never refused), and at
 a batch's first beat only while a score-bank buffer is free and no memory test is
@@ -153,8 +154,8 @@ Unused slots (slot m to 3) have weight 0, expert index 0 and valid bit 0.
 Combine-weight stream
 ---------------------
 
-Each batch gives 512 beats on ``cw_*``, token 0 first; ``cw_tlast`` is high on
-token 511.
+Each batch gives 512 beats on ``cw_*``, token 0 first, and ``cw_tlast`` is high
+on token 511.
 
 =============  ====================================================
 Bits           Field
@@ -170,10 +171,10 @@ Bits           Field
 Gather-list stream
 ------------------
 
-Each batch gives 64 beats on ``gl_*``, expert 0 first; ``gl_tlast`` is high on
-expert 63. Beat e holds expert e's list as 16 entries of 16 bits, entry i in bits
-[16i+15:16i], filled from entry 0 in token order. Entries past the list's end are
-zero.
+Each batch gives 64 beats on ``gl_*``, expert 0 first, and ``gl_tlast`` is high
+on expert 63. Beat e holds expert e's list as 16 entries of 16 bits, entry i in
+bits [16i+15:16i], filled from entry 0 in token order. Entries past the list's
+end are zero.
 
 ==========  =====================================================
 Entry bits  Field
@@ -184,30 +185,31 @@ Entry bits  Field
 [8:0]       token index
 ==========  =====================================================
 
-Both streams follow AXI4-Stream: once ``tvalid`` is high, the beat is held until
-``tready`` is high. The two streams are independent of each other. Each sends at most two beats
-in three cycles, which is ample: a batch's 512 combine-weight beats take 768
-cycles of the 1,100. All beats of
-batch n leave before any beat of batch n+1 on the same stream. Each stream has
-two output buffers, so the block holds up to two finished batches. When both
-are full, the next batch waits before its second pass, which then holds its
-score-bank buffer and at last pauses ingress.
+Both streams follow AXI4-Stream, so once ``tvalid`` is high the beat is held
+until ``tready`` is high. The two streams are independent of each other. Each
+sends at most two beats in three cycles, which is ample, because a batch's 512
+combine-weight beats take 768 cycles of the 1,100. All beats of batch n leave
+before any beat of batch n+1 on the same stream. Each stream has two output
+buffers, so the block holds up to two finished batches. When both are full,
+the next batch waits before its second pass, which then holds its score-bank
+buffer and at last pauses ingress.
 
 Control ring
 ------------
 
 The ring is a chain of eight 16-bit words clocked by ``ring_clk``. While
 ``ring_shift`` is high, each rising edge moves every word one place toward word
-0: word 7 takes ``ring_din`` and word 0 leaves the chain. ``ring_dout`` shows word
-0, registered. You therefore write the ring by shifting in eight words, word 0
-first, and read it by shifting it out, word 0 first, while you shift the same or
-new values in.
+0. Word 7 takes ``ring_din`` and word 0 leaves the chain. ``ring_dout`` shows
+word 0, registered. You therefore write the ring by shifting in eight words,
+word 0 first, and read it by shifting it out, word 0 first, while you shift the
+same or new values in.
 
 A rising edge with ``ring_apply`` high and ``ring_shift`` low applies words 0 to
-6: their values are sent to the core, which takes them as its configuration.
-``ring_shift`` and ``ring_apply`` high together count as a shift alone. An apply
-reaches the core within 8 core cycles of the ring edge that takes it. Leave at least 4 ring cycles between
-two applies; an apply closer than that to the previous one may be lost.
+6, which sends their values to the core as its configuration. ``ring_shift`` and
+``ring_apply`` high together count as a shift alone. An apply reaches the core
+within 8 core cycles of the ring edge that takes it. Leave at least 4 ring
+cycles between two applies, because an apply closer than that to the previous
+one may be lost.
 
 ====  ============  ======  =====================================================
 Word  Name          Reset   Fields
@@ -259,8 +261,8 @@ Reset              Minimum low time             What it resets
 While ``core_rst_n`` is low, ``ing_ready``, ``cw_tvalid`` and ``gl_tvalid`` are
 low from the moment it falls, so no transfer completes on a clock edge at or
 after the reset's assertion. A batch in progress is dropped. The link may then
-start a new batch with its beat 0; ``ing_ready`` rises within 8 cycles of the
-release. Beats that the source had waiting are its own to resend.
+start a new batch with its beat 0, and ``ing_ready`` rises within 8 cycles of
+the release. Beats that the source had waiting are its own to resend.
 
 An apply whose transfer is still under way when ``core_rst_n`` is released is
 completed after the reset, so the core then holds the applied words in place of
@@ -268,10 +270,10 @@ the reset values.
 
 A ring reset alone returns the ring words to their reset values and leaves the
 core running. An apply whose transfer to the core is still under way when the
-ring reset asserts is either completed or dropped as a whole: the core holds the
-old or the new configuration, never a mix of the two. After ``ring_rst_n`` is
-released, the ring accepts a shift or an apply from the third ``ring_clk`` edge
-on.
+ring reset asserts is either completed or dropped as a whole, so the core holds
+the old or the new configuration, never a mix of the two. After ``ring_rst_n``
+is released, the ring accepts a shift or an apply from the third ``ring_clk``
+edge on.
 
 The test reset alone stops the four shift phases and returns the divider to
 phase 0 (see Test).
@@ -279,9 +281,9 @@ phase 0 (see Test).
 Activation bus
 --------------
 
-``act_out`` is ``act_in`` delayed by exactly 6 ``core_clk`` cycles: one register
-stage at each block edge and one in each partition. The stages are not reset, so
-``act_out`` is unknown for the first 6 cycles after power-up.
+``act_out`` is ``act_in`` delayed by exactly 6 ``core_clk`` cycles, with one
+register stage at each block edge and one in each partition. The stages are not
+reset, so ``act_out`` is unknown for the first 6 cycles after power-up.
 
 Test
 ----
@@ -297,18 +299,19 @@ capture    1                0              ``core_clk``; the ring domain runs on
 =========  ===============  =============  ==========================================
 
 The test controller holds ``core_clk`` and ``test_clk`` low while ``scan_en``
-changes, and every clock low while ``test_mode`` changes. In shift mode ``test_clk`` is divided into four phases of 100 MHz.
-Phase n passes test clock pulses 4j+n+3 (j = 0, 1, ...) counted from the first
-rising edge after ``test_rst_n`` rises, so phase 0 takes the third pulse first.
-Before that, and while ``test_rst_n`` is low, no phase passes a pulse. Chains
-8n to 8n+7 lie in partition n and shift on phase n; chains 32 to 39 lie in the
-top and shift on phase 0. A chain's ``scan_in`` is sampled, and its ``scan_out``
-changes, on the rising edge of its phase. The chains invert: a bit comes out of
+changes, and every clock low while ``test_mode`` changes. In shift mode
+``test_clk`` is divided into four phases of 100 MHz. Phase n passes test clock
+pulses 4j+n+3 (j = 0, 1, ...) counted from the first rising edge after
+``test_rst_n`` rises, so phase 0 takes the third pulse first. Before that, and
+while ``test_rst_n`` is low, no phase passes a pulse. Chains 8n to 8n+7 lie in
+partition n and shift on phase n, and chains 32 to 39 lie in the top and shift
+on phase 0. A chain's ``scan_in`` is sampled, and its ``scan_out`` changes, on
+the rising edge of its phase. The chains invert, so a bit comes out of
 ``scan_out`` inverted after an odd number of scan cells, as the chain listing of
-each netlist states. The chains are stitched after placement, so ``scan_out``
-is tied low in the RTL. In shift mode every other output changes only on a
-phase 0 pulse, because the registers that drive the block's outputs lie on the
-top's chains.
+each netlist states. The chains are stitched after placement, so ``scan_out`` is
+tied low in the RTL. In shift mode every other output changes only on a phase 0
+pulse, because the registers that drive the block's outputs lie on the top's
+chains.
 
 Partition ports
 ---------------
@@ -362,7 +365,7 @@ Score write
 
 The top writes each batch into all four partitions at once, one half row a cycle,
 in beat order, with no backpressure. A partition holds two batches. The top sends
-a batch's first half row only while it holds a credit for a free buffer: it
+a batch's first half row only while it holds a credit for a free buffer. It
 starts with two and gets one back at each ``st_buf_free`` pulse. Writes may pause
 between any two half rows.
 
@@ -373,13 +376,14 @@ Pass 1 of a batch starts by itself once its last half row is written and pass 2
 of the batch before has started. The lists of pass 1 give the thresholds only
 when pass 2 starts, because the capacity arrives with ``cfg_pass2_start``, so
 they must be held until then. In steady traffic this costs nothing. While the
-streams are stalled, the second batch in the bank waits for its pass 1 too. It reads one token row a cycle and ends with
-``st_pass1_done``. The top starts pass 2 with ``cfg_pass2_start`` together with the
-batch's capacity and active flags, in the order of the batches, and only after
-``st_pass1_done`` of that batch. Pass 2 sends one ``cd_*`` word per token, token 0
-to 511 on consecutive cycles, including tokens with no candidate (``cd_mask`` 0).
-Candidates are ordered by score, highest first, then by the lower local expert.
-The buffer is freed, and ``st_buf_free`` pulsed, once pass 2 has read its last row.
+streams are stalled, the second batch in the bank waits for its pass 1 too. Pass
+1 reads one token row a cycle and ends with ``st_pass1_done``. The top starts
+pass 2 with ``cfg_pass2_start`` together with the batch's capacity and active
+flags, in the order of the batches, and only after ``st_pass1_done`` of that
+batch. Pass 2 sends one ``cd_*`` word per token, token 0 to 511 on consecutive
+cycles, including tokens with no candidate (``cd_mask`` 0). Candidates are
+ordered by score, highest first, then by the lower local expert. The buffer is
+freed, and ``st_buf_free`` pulsed, once pass 2 has read its last row.
 
 Keep feedback
 ~~~~~~~~~~~~~

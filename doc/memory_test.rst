@@ -5,8 +5,8 @@ The block tests its 42 SRAMs with a March C- test that you start through the
 control ring (interface specification, sections "Control ring" and "Memory
 test"). Each partition tests its eight score-bank SRAMs, and the top tests its
 ten. The five tests run side by side over the same 2,560 core cycles, about
-1.9 us at 1.35 GHz. This page describes the testbench that runs the test
-on the routed netlists, and the shift simulation of the same netlists.
+1.9 us at 1.35 GHz. A testbench runs the test on the final netlists of the
+routed layouts, beside the shift simulation of the same netlists.
 
 =========  ==================================================  ===============  ============  =====
 Level      SRAM instances                                      Model            Words x bits  Count
@@ -74,13 +74,13 @@ Target                  What it runs
                         final netlists with their bad inputs
 ======================  ===========================================================================
 
-The scripts need the simulator command in ``SIM_RUN`` and the router's batch
-command in ``PNR_RUN``, both from the tools include (see ``tools/``). They write
-the netlists from the databases into ``build/finalsim/``, leaving out taps, fill
-and decaps, and keep a netlist only while the database it came from is
-unchanged. All output stays in ``build/finalsim/``. Each script ends with a
-line ``N passed, M failed`` and exits non-zero on any failure, a crash, a
-time-out or a missing input. You can give ``run.sh good`` extra plusargs, such
+The scripts need the simulator command in ``SIM_RUN`` and the layout tool's
+batch command in ``PNR_RUN``, both from the tools include (see
+`tools/README.rst <../tools/README.rst>`_). They write the netlists from the
+databases into ``build/finalsim/``, leaving out taps, fill and decaps, and keep
+a netlist only while the database it came from is unchanged. All output stays
+in ``build/finalsim/``. Each script ends with a line ``N passed, M failed`` and
+exits non-zero on any failure, a crash, a time-out or a missing input. You can give ``run.sh good`` extra plusargs, such
 as ``+sram_fault=NAME``, after the mode.
 
 =======================  ==================================================================
@@ -121,8 +121,8 @@ Shift on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``shift_final.sh`` runs the two benches of ``tests/scan/`` unchanged, with its
-own output folder ``build/finalsim/shift/``. The checks are those of the scan
-page. The listings must belong to the same layouts as the databases. The bad
+own output folder ``build/finalsim/shift/``. The checks are those of *Scan
+chains and shift simulation*. The listings must belong to the same layouts as the databases. The bad
 inputs are these:
 
 ==========  ========================================================  ==========================

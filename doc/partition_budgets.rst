@@ -20,24 +20,24 @@ The minimum delay is 0 in every case. The top's launching register, buffers and
 wire supply the hold margin, and the partition's port registers are timed for
 hold against that mean arrival.
 
-========================================  =========  ======  ========  ==============
-Ports                                     Direction  Modes   Outside   Outside (ps)
-========================================  =========  ======  ========  ==============
-``act_in``                                in         func,   50%       370.4
+========================================  =========  =======  ========  ==============
+Ports                                     Direction  Modes    Outside   Outside (ps)
+========================================  =========  =======  ========  ==============
+``act_in``                                in         func,    50%       370.4
                                                      capture
-``act_out``                               out        func,   50%       370.4
+``act_out``                               out        func,    50%       370.4
                                                      capture
-``sc_*``, ``fb_*``, ``gd_grant``,         in         func,   50%       370.4
+``sc_*``, ``fb_*``, ``gd_grant``,         in         func,    50%       370.4
 ``cfg_*``                                            capture
-``cd_*``, ``gd_valid``, ``gd_expert``,    out        func,   50%       370.4
+``cd_*``, ``gd_valid``, ``gd_expert``,    out        func,    50%       370.4
 ``gd_list``, ``st_*``                                capture
-``rst_n``                                 in         all     35%       259.2 (core),
-                                                                       3,500 (shift)
-``scan_en``                               in         func    35%       259.2
-``scan_in``, ``scan_out``                 in, out    shift   45%       4,500
-every other port and mode                 in, out    all     40%       296.3 (core),
-                                                                       4,000 (shift)
-========================================  =========  ======  ========  ==============
+``rst_n``                                 in         all      35%       259.2 (core),
+                                                                        3,500 (shift)
+``scan_en``                               in         func     35%       259.2
+``scan_in``, ``scan_out``                 in, out    shift    45%       4,500
+every other port and mode                 in, out    all      40%       296.3 (core),
+                                                                        4,000 (shift)
+========================================  =========  =======  ========  ==============
 
 The shares follow from where the registers stand on either side.
 
@@ -101,4 +101,5 @@ The figures move by some tens of picoseconds from one placement to the next
 (``act_out`` had 64.1 ps in run part-p08). They rest on estimated wires and
 ideal clocks. After the clock tree the budgets count from the tree's mean
 arrival, so the port registers' own skew against that mean comes out of the
-partition's share.
+partition's share. In the routed partition of run part-r04 every budget is met
+in sign-off, and the port registers lie within 18.6 ps of the mean at SS.

@@ -30,7 +30,7 @@ by its cells from ``scan_in`` to ``scan_out``.
 odd length shows its bits inverted at ``scan_out``.
 
 ==================  =========  =====  ===================  ========
-Block chains        Level      Phase  Cells (placed)       Inverted
+Block chains        Level      Phase  Cells                Inverted
 ==================  =========  =====  ===================  ========
 8n to 8n+6          partition  n      1,606                no
 8n+7                partition  n      1,607                yes
@@ -62,8 +62,8 @@ next random pattern. In ``ecr_router_shift_tb`` every functional input takes a
 random value on each falling test clock edge while the chains shift, which no
 chain may see.
 
-``make scan-shift-final`` runs the same benches on the netlists of the routed
-databases (see the memory test page for the script).
+``make scan-shift-final`` runs the same benches on the final netlists of the
+routed databases, as *Memory test on the final netlists* describes.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +109,12 @@ How to run it
 -------------
 
 ``tests/scan/run.sh`` needs the simulator command in ``SIM_RUN`` and the
-router's batch command in ``PNR_RUN``. Both are defined in the tools include
-(see ``tools/``). The script writes the netlists into ``build/shiftsim/`` with
-the router, leaving out taps, fill and decaps, and skips a netlist that is newer
-than its database. It ends with a line ``N passed, M failed`` and exits non-zero
-on any failure, a crash or a missing input.
+layout tool's batch command in ``PNR_RUN``. Both are defined in the tools
+include (see `tools/README.rst <../tools/README.rst>`_). The script writes the
+netlists into ``build/shiftsim/`` with the layout tool, leaving out taps, fill
+and decaps, and skips a netlist that is newer than its database. It ends with
+a line ``N passed, M failed`` and exits non-zero on any failure, a crash or a
+missing input.
 
 =======================  ==================================================================
 Variable                 Default
@@ -126,8 +127,7 @@ Variable                 Default
 ``TOP_NETLIST``          written from ``TOP_DATABASE``
 =======================  ==================================================================
 
-To run on the routed design, point the two database variables at the routed
-databases. The listings must belong to the same layouts.
+The listings must belong to the same layouts as the databases.
 
 ``tests/scan/run.sh bad`` shows that the benches fail. Each faulty input must
 fail on the chains it spoils and on no other.
@@ -145,11 +145,14 @@ phase       ``shift_clk`` of ``u_part1`` and ``u_part2`` swapped in   the phase 
             the block                                                 to 23
 ==========  ========================================================  ==========================
 
-Results on the placed netlists
-------------------------------
+Results
+-------
 
-Both benches pass on the placed netlists, and all five faulty inputs fail as
-they must. Every chain's measured length and polarity equal its listing.
+Both benches pass on the placed netlists and on the final netlists of runs
+part-r04 and top-r05, and all five faulty inputs fail as they must. Every
+chain's measured length and polarity equal its listing. The figures below are
+those of the placed netlists, and the final netlists give the same counts with
+0 errors.
 
 ===========  ======  ===================  ============  ======  ========
 Bench        Chains  Test clock pulses    Bits checked  Errors  Run time
@@ -174,5 +177,3 @@ What it does not cover
 * The test reset in mid-shift. ``test_rst_n`` is released once, and the test
   clock count simply pauses during capture.
 * Functional mode, ``ring_clk`` and the memory test.
-* The routed netlists, which do not exist yet. The placed netlists have no clock
-  tree.

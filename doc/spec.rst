@@ -25,6 +25,9 @@ top        ``ecr_router``     ``ecr_router.toml``     30,000 of its own         
                                                                                  2 ``fakeram7_64x256``
 =========  =================  ======================  =========================  =============================================
 
+As built, a partition has 56,285 logic cells (run part-r04) and the top 29,972
+of its own (run top-r05).
+
 The partition is placed as ``u_part0`` to ``u_part3``, and the modes are
 ``func``, ``shift`` and ``capture``. Partition n takes bits [128n+127:128n] of
 both beats of a token, so the pins of its ingress slice lie under it.
@@ -74,14 +77,15 @@ turnaround after the fill          about 1,050 (estimate)
 =================================  ==============================
 
 Each buffer takes alternate batches and is busy for its fill plus the
-turnaround, about 2,074 cycles. Back-to-back batches are therefore accepted
-every 1,037 cycles (about 1,040), about 60 cycles inside the 1,100 allowed.
+turnaround, about 2,074 cycles, so back-to-back batches are accepted about
+every 1,037 cycles. The sign-off bench of run top-r05 measures 1,038 cycles
+against the 1,100 allowed.
 
-``TOPK_UNITS`` sets the number of top-k units in a partition, from 8 to 16 and
-planned at 16. With fewer units pass 1 repeats ceil(16/``TOPK_UNITS``) times. At
-8 to 15 the turnaround grows to about 1,600 cycles and a batch is accepted about
-every 1,300 cycles, which misses the throughput target. Lower it only if a level
-is too large for sign-off.
+``TOPK_UNITS`` sets the number of top-k units in a partition, from 8 to 16, and
+the block is built with 16. With fewer units pass 1 repeats
+ceil(16/``TOPK_UNITS``) times. At 8 to 15 the turnaround grows to about 1,600
+cycles and a batch is accepted about every 1,300 cycles, which misses the
+throughput target.
 
 Units
 -----
@@ -138,11 +142,11 @@ total                                                       21,166
 core at 62%                                                 34,139
 core of 151.74 x 227.88 um (2,810 sites by 844 rows)        34,579
 die of 152.82 x 228.96 um, 0.54 um outside the core         34,990
-routed cells, taps and SRAMs of part-r04 (61.1%)            21,142
 ==========================================================  ==========
 
-The core margin is 0.54 um. With 1.08 um the core under the goal is
-34,170 um2, which the routed partition filled to 62.1%.
+The routed partition of run part-r04 fills this core to 61.1%. The core margin
+is 0.54 um, because with 1.08 um the core under the goal is 34,170 um2, which
+the routed partition filled to 62.1%.
 
 Buffer 0 is a group of four SRAMs against the west edge and buffer 1 one
 against the east edge, each two columns of two macros (168 um tall) whose pins
@@ -164,13 +168,13 @@ Item                                                   Size (um)
 =====================================================  ===========
 four partitions                                        4 x 152.82
 three channels (12 um allowed)                         3 x 10.188
-bus edge columns (about 12 each) and core margins      26.36
-die width                                              668.2
+bus edge columns (about 12 each) and core margins      26.35
+die width                                              668.196
 partitions                                             228.96
 south strip                                            65.16
 core margins and grid rounding                         2.61
 die height                                             296.73
-die area (goal 198,500 um2)                            198,275 um2
+die area (goal 198,500 um2)                            198,274 um2
 =====================================================  ===========
 
 The strip's height is set by routing rather than by the SRAMs. The tallest top
@@ -188,8 +192,7 @@ VSS alternating in both directions, so each rail's bumps are about 70 um apart
 and both nets need wide metal under every bump. Each net has a 2 um M8 strap
 every 10 um and a 1.6 um M9 strap every 5.2 um, because the deck allows at most
 2 um on M9. Each bump feeds the three or four M9 straps of its own net that
-cross its 16 um footprint. The clock trees are described under "Clock trees as
-built".
+cross its 16 um footprint.
 
 Cells from the platform's dont-use list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,11 +262,11 @@ scan flop of the kit has.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's tree is built over the top's registers from a BUFx16f (LVT) beside
-the core clock mux, which takes the mux's whole load, with LVT buffers. The
-SRAM clock pins and the partitions' ``core_clk`` pins are taken off the clock
-net before it is built, so the tree builder neither balances the SRAMs nor
-waits for the partitions' insertion delay, and each gets a branch of its own
+The top's tree is built from LVT buffers over the top's registers. It starts at
+a BUFx16f (LVT) right after the core clock mux, and that buffer takes the mux's
+whole load. The SRAM clock pins and the partitions' ``core_clk`` pins are taken off
+the clock net before it is built, so the tree builder neither balances the SRAMs
+nor waits for the partitions' insertion delay, and each gets a branch of its own
 afterwards.
 
 * Partition clock pins. Each ``core_clk`` pin is fed from the ``core_clk`` port
@@ -296,17 +299,17 @@ afterwards.
 * Ring domain. In test mode the ring clock mux takes a leaf net of the core
   tree, and the ring flops hang on a tree of their own behind the mux.
 
-Each partition's tree is built with LVT buffers from a BUFx16f (LVT) beside its
-own root clock mux. Its eight SRAM clock pins are taken off the tree and fed
-from two copies of the bank clock gate, one beside each SRAM group, each
+Each partition's tree is built from LVT buffers, from a BUFx16f (LVT) right
+after its root clock mux. Its eight SRAM clock pins are taken off the tree and
+fed from two copies of the bank clock gate, one beside each SRAM group, each
 driven by a BUFx12f and clocked from the level of the root tree that leaves
-the SRAMs nearest to 50 ps ahead of their writers at SS. On the shorter tree
-the earliest level, the root buffer's net, leaves them 45 to 54 ps behind
-their writers at SS (run part-r04), and SRAM input hold is then met with
-64 hold cells. The copies take their test enable from the ``scan_en`` port
-buffer. Each SRAM clock pin has a BUFx4f of its own, 5 um into the rows and
-3 um below the pin. A tap at the row end beside the SRAM's corner, far from a
-strap, dropped VSS by up to 3.9 mV against the partition's 2.8 mV.
+the SRAMs nearest to 50 ps ahead of their writers at SS. On the short tree of
+run part-r04 even the earliest level, the root buffer's net, leaves them 45 to
+54 ps behind their writers at SS, and SRAM input hold is met with 64 hold
+cells. The copies take their test enable from the ``scan_en`` port buffer.
+Each SRAM clock pin has a BUFx4f of its own, 5 um into the rows and 3 um below
+the pin. A tap at the row end beside the SRAM's corner is far from a strap and
+dropped VSS by 3.5 mV in run part-r03, against the partition's limit of 2.8 mV.
 
 ===============================================  ======================  ========
 Figure                                           Value                   Run
@@ -318,10 +321,12 @@ phase 0 spread at the flops, SS / FF             43.2 / 40.6 ps          top-r05
 spacing of consecutive phases, SS                2,277 to 2,652 ps       top-r05
 spacing of consecutive phases, FF                2,380 to 2,593 ps       top-r05
 partition register latency, SS / FF              279.7 / 176.3 ps        part-r04
-partition SRAM clocks after their writers        45 to 54 / 10 to 16 ps  part-r04
+partition SRAM clocks after writers, SS / FF     45 to 54 / 10 to 16 ps  part-r04
 ===============================================  ======================  ========
 
-The partition's SRAM clock offsets are given at SS / FF.
+The partition pins' arrival and the top's SRAM clock lead come from the top's
+route report (``make top-route-report``), the latencies from sign-off and the
+phase figures from ``make flat-timing``.
 
 Resets
 ------
@@ -393,8 +398,8 @@ Ports                Clock            Outside  Outside (ps)  Inside (ps)
 ===================  ===============  =======  ============  ===========
 
 Each functional partition port is registered on both sides, and its cycle is
-shared between partition and top as the partition budgets page derives in its
-section "Partition port budgets".
+shared between partition and top as *Partition budgets* derives in its section
+"Partition port budgets".
 
 IR drop
 ~~~~~~~
@@ -411,7 +416,8 @@ Hold at the SRAM inputs
 The kit's SRAMs need about 50 ps of hold at all corners. Fixing that with five
 buffers of 0.073 um2 on each of the top's 992 SRAM inputs would take about
 362 um2, more than 7% of the top's own cell area (287 um2 of about 4,100 um2)
-before any port or scan hop is fixed. Each SRAM clock pin is therefore clocked
-about 50 ps ahead of the registers that write it (see "Clock trees as built").
-The write paths can spare that setup because they run from a register straight
-to the SRAM pins.
+before any port or scan hop is fixed. The top's SRAM clock pins are therefore
+clocked about 50 ps ahead of the registers that write them (see "Clock trees
+as built"). The write paths can spare that setup because they run from a
+register straight to the SRAM pins. The partition's SRAMs are clocked after
+their writers and take 64 hold cells (run part-r04).

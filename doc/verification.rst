@@ -1,7 +1,7 @@
 Verification of the expert-choice router
 ========================================
 
-The block is verified by one self-checking testbench, ``ecr_router_tb``, that
+The block is tested by one self-checking testbench, ``ecr_router_tb``, that
 drives the ports of ``ecr_router`` and compares both output streams with a
 reference model. The partitions are tested where they stand, inside the top, and
 the bench never looks inside the design. The bench and the model were written
@@ -65,8 +65,9 @@ These checks are made in every run:
 
 In shift mode the bench checks, from the moment ``scan_en`` rises, that an
 output other than ``scan_out`` changes only on a phase 0 pulse, and that the
-``scan_out`` bit of each chain changes only on a pulse of its own phase. Pulses are counted from the test reset release as
-the specification counts them, and none passes while ``test_rst_n`` is low.
+``scan_out`` bit of each chain changes only on a pulse of its own phase. Pulses
+are counted from the test reset release as the specification counts them, and
+none passes while ``test_rst_n`` is low.
 
 A configuration applied within 100 core cycles before a batch starts may or may
 not apply to it. For such a batch, and after a reset that meets an apply on its
@@ -136,9 +137,9 @@ Run                        What it checks beyond the above
                            ``scan_out`` must stay known. The ring shifts random words and
                            ``act_in`` is random on every test clock pulse, so that the
                            top's registers move, and every output must keep to its phase.
-                           After one capture pulse the block
-                           is reset and runs a crowded batch in capture mode, with the ring
-                           on ``core_clk``, then returns to func and runs one more batch
+                           After one capture pulse the block is reset and runs a crowded
+                           batch in capture mode, with the ring on ``core_clk``, then
+                           returns to func and runs one more batch
 =========================  ====================================================================
 
 Broken SRAMs
@@ -173,9 +174,10 @@ ring clock and 2.5 ns for the test clock.
 Surviving mutants
 -----------------
 
-With its default draw, the sign-off mutant check catches 27 of the 30 mutants
-drawn over all modules and 14 of the 20 drawn in control logic. The survivors
-change nothing that a port can show, for the reasons below.
+With its default draw, the top's sign-off mutant check catches 27 of the 30
+mutants drawn over all modules and 14 of the 20 drawn in control logic (90% and
+70%, run top-r05). The partition's catches 90% and 80% (run part-r04). The
+survivors change nothing that a port can show, for the reasons below.
 
 ==========================================  ================================================
 Mutant                                      Reason
