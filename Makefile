@@ -12,7 +12,8 @@ help:
 	@echo "           top-cts top-grt top-route top-final top-route-report"
 	@echo "Routed:    routed-check routed-check-bad flat-timing flat-timing-bad"
 	@echo "           memory-test memory-test-bad scan-shift-final"
-	@echo "Sign-off:  signoff signoff-partition signoff-top"
+	@echo "Sign-off:  signoff signoff-partition signoff-top signoff-layouts signoff-memory"
+	@echo "           scan-toggle scan-toggle-bad partition-signoff-layout partition-routed-image"
 	@echo "Hand-off:  handoff handoff-bad"
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
@@ -37,9 +38,8 @@ bench:
 	sh tests/bench/run.sh
 
 # Sign-off's function checks at each level: sources, bench, coverage, mutants
-# Keep sign-off at 4 threads or fewer, one run at a time: the top's mutant
-# proofs took 26.6 GiB at 4, ran out of memory at 6 beside the drc check, and
-# once at 4 as well (runs/memory-r01.rst).
+# Run them one at a time: the top's mutant check builds two proofs of 16 to
+# 17 GB each.
 SIGNOFF_CORES ?= 4
 .PHONY: function-top function-partition
 function-top:

@@ -15,7 +15,7 @@ import sys
 import time
 
 
-def resident_kib(pid):
+def held_kib(pid):
     """Memory that a process holds: resident, plus what was swapped out"""
     held = 0
     try:
@@ -50,7 +50,7 @@ def sample(root):
         if not cwd.startswith(root + "/"):
             continue
         check = cwd[len(root) + 1:].split("/")[0]
-        by_check[check] = by_check.get(check, 0) + resident_kib(entry)
+        by_check[check] = by_check.get(check, 0) + held_kib(entry)
     return by_check
 
 
@@ -71,7 +71,7 @@ def main():
     started = time.time()
     while os.path.exists(f"/proc/{args.pid}"):
         by_check = sample(root)
-        by_check["signoff (its own process)"] = resident_kib(args.pid)
+        by_check["signoff (its own process)"] = held_kib(args.pid)
         for check, kib in by_check.items():
             peaks[check] = max(peaks.get(check, 0), kib)
         total_peak = max(total_peak, sum(by_check.values()))

@@ -97,7 +97,7 @@ proc nearest_net {nets x y} {
 # The bank gate sits mid-core and its own tree reaches the SRAMs, up to
 # 180 um away, no earlier than the registers that write them. A copy of the
 # gate beside each SRAM group, clocked from an upper level of the root tree,
-# brings the SRAM clocks ahead. Each copy takes the same enable and test
+# brings the SRAM clocks as early as that level allows. Each copy takes the same enable and test
 # enable, so the SRAMs see the same gated clock. A buffer beside each copy
 # sharpens its clock, which cuts the gate's setup time by half.
 set bank_gate [[[$block findNet $tree_root] getFirstOutput] getInst]

@@ -7,8 +7,7 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the tree
 # The tree builder would balance the SRAMs on a macro tree of their own. They
-# get a branch of their own once the tree is built, about 50 ps ahead of the
-# registers that write them (cts_repair.tcl).
+# get a branch of their own once the tree is built (cts_repair.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -22,7 +22,7 @@ export ADDITIONAL_LEFS = $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).l
 export ADDITIONAL_LIBS = $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(TOP_PART_SLOW_LIB)
 
 # Floorplan
-# 668.196 by 296.73 um (12334 sites by 1091 rows in the core, 198,275 um2):
+# 668.196 by 296.73 um (12334 sites by 1091 rows in the core, 198,274 um2):
 # the four partitions in a row with 10 um channels, a bus edge column at each
 # end and the south strip, under the specification's goal of 198,500 um2
 export DIE_AREA          = 0 0 668.196 296.73

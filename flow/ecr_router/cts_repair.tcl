@@ -305,7 +305,6 @@ set insertion [insertion_delay $part_lib]
 # Branch from the port to each partition pin
 set port_net [$block findNet $::partition_clock_net]
 set port_pin [lindex [$port_net getBTerms] 0]
-lassign [[lindex [$port_pin getBPins] 0] getBBox] 
 set port_box [[lindex [$port_pin getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
