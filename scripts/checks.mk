@@ -63,8 +63,11 @@ SIGNOFF_SHIFT = -D variant=-shift -D power_mode=shift -D workload=test=shift --o
 # top's 46.6 GiB at 4, on a 47.2 GiB machine
 SIGNOFF_PART_CORES ?= 8
 SIGNOFF_TOP_CORES  ?= 4
-# --release applies the release bars to both full runs
+# --release applies the release bars to both full runs. A release run compares
+# its figures with runs/signoff.csv and may not write them.
 SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS = $(if $(SIGNOFF_RELEASE),$(SIGNOFF_RELEASE),--record)
+SIGNOFF_SHIFT_FLAGS = $(if $(SIGNOFF_RELEASE),,--record)
 # Memory and swap that the top's run needs at SIGNOFF_TOP_CORES threads: the
 # mutant check's two 16-17 GB proof builds and the command's own 14.7 GB
 # process met, beside the other checks, at more than the machine's memory
@@ -89,13 +92,13 @@ signoff-memory:
 
 .PHONY: signoff signoff-partition signoff-top
 signoff-partition: signoff-layouts
-	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_PART_CORES) --record $(SIGNOFF_RELEASE)
-	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_PART_CORES) --record
+	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_PART_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_PART_CORES) $(SIGNOFF_SHIFT_FLAGS)
 
 signoff-top: signoff-partition
 	$(MAKE) signoff-memory
-	signoff run signoff/ecr_router.toml -j $(SIGNOFF_TOP_CORES) --record $(SIGNOFF_RELEASE)
-	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_TOP_CORES) --record
+	signoff run signoff/ecr_router.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_SHIFT_FLAGS)
 
 # Scan data toggle rate of the shift workload on every chain, from the
 # activity of each level's shift run; the bad case has a quiet chain
