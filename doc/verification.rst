@@ -98,7 +98,9 @@ Run                        What it checks beyond the above
                            dozens of candidates and exponents up to 18 apart), batches
                            whose strong scores all lie in one partition, and an exponent
                            sweep (two experts in two partitions per token, exponents 0 to 16
-                           apart over the whole range, so q takes every leading-one position)
+                           apart over the whole range, so q takes every leading-one position).
+                           Then 16 uniform batches at capacities 1 to 16, so that every
+                           entry of a top-k list serves as a threshold
 ``+test=stall``            both streams stopped: exactly four batches are taken and ingress
                            then holds at the boundary with ``ing_ready`` low. After release
                            every beat is checked. Then each stream is stopped alone
@@ -123,11 +125,14 @@ Run                        What it checks beyond the above
                            waits until both streams have sent every earlier batch, BIST_BUSY
                            and then STATUS ``0x0001`` are read, traffic resumes correctly and
                            BIST_DONE stays. A second BIST_START while idle clears it until
-                           the test ends, and a core reset clears it
+                           the test ends, and ``ing_ready`` is high again within 2,600 core
+                           cycles of the apply (March C- takes 2,560). A core reset clears
+                           BIST_DONE
 ``+test=bist_fail``        run with ``+sram_fault=u_part2``, which breaks the SRAMs of
                            partition 2 (see below). A memory test sets BIST_DONE, BIST_FAIL
                            and the partition's fail bit (STATUS ``0x0043``), with
-                           ``ing_ready`` low while it runs and high after it. The result
+                           ``ing_ready`` low while it runs and high again within 2,600 core
+                           cycles of the apply, in both tests of the run. The result
                            stays, a second BIST_START clears it to STATUS ``0x0004`` while
                            the test runs, the second test ends with the same result, and a
                            core reset clears it
@@ -199,6 +204,22 @@ Memory test: BIST_DONE one cycle early      The fail bits still rise first, and 
                                             crosses to the ring through its own
                                             synchronizer, so no ring edge can see the
                                             difference.
+Top-k clear left out of the reset           The partition reset lasts at least two edges
+                                            and clears the sources of the clear on the
+                                            first. The one stale clear acts on the second
+                                            edge, where the top-k units are in reset anyway.
+Bank march test: done set on reset, start   The top looks at the partitions' done bits only
+                                            after its own march has ended, and by then
+                                            every partition has finished.
+Gather staging: lists shift in reset        Dumping is cleared on the first reset edge, and
+                                            the second edge, which the partition reset
+                                            always has, clears the lists anyway.
+Score bank buffer 1: address bit inverted   Every write and read of the buffer takes the
+                                            same inversion, so only the row order in the
+                                            SRAMs changes.
+Score bank: write lane stuck at 0           It raises a lane-0 SRAM's write enable only
+                                            while that SRAM's chip enable is low, and the
+                                            SRAM ignores it then.
 ==========================================  ================================================
 
 Choices where the specification is open

@@ -13,6 +13,10 @@ module ecr_router_tb;
   // Core cycles after an apply during which a starting batch may see either configuration
   localparam int APPLY_WINDOW = 100;
 
+  // Core cycles from the apply of a memory test on an idle block until ing_ready is high again.
+  // March C- on 256 words takes 2,560 of them, and the rest leaves room for the crossing and the status steps.
+  localparam int BIST_READY_LIMIT = 2600;
+
   localparam logic [15:0] RESET_WORDS [8] = '{16'h0010, 16'h0002, 16'hFFFF, 16'hFFFF,
                                               16'hFFFF, 16'hFFFF, 16'h0000, 16'h0000};
 
@@ -988,6 +992,26 @@ module ecr_router_tb;
       report_error("BIST_BUSY never read during the memory test");
   endtask
 
+  // Time a memory test started while idle, from the apply until ing_ready is high again
+  task automatic time_idle_bist(string context_text);
+    longint start;
+    bit was_low;
+    @(apply_edge);
+    start = cycle;
+    was_low = 0;
+    while (!(was_low && ing_ready === 1'b1) && cycle - start <= BIST_READY_LIMIT) begin
+      @(posedge core_clk);
+      if (ing_ready === 1'b0)
+        was_low = 1;
+    end
+    if (!was_low)
+      report_error($sformatf("%s: ing_ready never low in the %0d core cycles after the apply", context_text, BIST_READY_LIMIT));
+    else if (ing_ready !== 1'b1)
+      report_error($sformatf("%s: ing_ready not high again within %0d core cycles of the apply", context_text, BIST_READY_LIMIT));
+    else
+      $display("cycle %0d: %s: ing_ready high again %0d core cycles after the apply", cycle, context_text, cycle - start);
+  endtask
+
   // Runs
   task automatic run_workload();
     ecr_config_t cfg;
@@ -1042,8 +1066,8 @@ module ecr_router_tb;
   task automatic run_special();
     int kinds [9] = '{ALL_EQUAL, ALL_ZERO, SPARSE, SPECIALS, THRESHOLD_TIES, CROWDED, PARTITION_HEAVY, CROWDED,
                       EXPONENT_SWEEP};
-    ecr_config_t configs [9];
-    for (int b = 0; b < 9; b++)
+    ecr_config_t configs [25];
+    for (int b = 0; b < 25; b++)
       configs[b] = '{capacity: 5'd16, topk: 3'd4, active: '1};
     configs[0].topk = 3'd3;
     configs[2].capacity = 5'd5;
@@ -1051,12 +1075,17 @@ module ecr_router_tb;
     configs[4].topk = 3'd2;
     configs[6].active[9] = 1'b0;
     configs[7].topk = 3'd1;
+
+    // Sweep the capacity over uniform batches, so that every entry of a list serves as a threshold
+    for (int c = 1; c <= 16; c++)
+      configs[8 + c].capacity = 5'(c);
+
     configure(configs[0]);
     wait_ring(25);
     phase = "special";
-    for (int b = 0; b < 9; b++)
-      queue_batch(kinds[b]);
-    for (int b = 1; b < 9; b++) begin
+    for (int b = 0; b < 25; b++)
+      queue_batch(b < 9 ? kinds[b] : UNIFORM);
+    for (int b = 1; b < 25; b++) begin
       wait_beat(b - 1, 300);
       configure(configs[b]);
     end
@@ -1384,6 +1413,9 @@ module ecr_router_tb;
     // Start a second test while idle, which clears BIST_DONE first
     phase = "second memory test";
     ring_write(cfg_b, 16'h0001, 0);
+    fork
+      time_idle_bist("second memory test");
+    join_none
     ring_apply_now();
     bist_watch = 0;
     wait_ring(12);
@@ -1423,6 +1455,9 @@ module ecr_router_tb;
 
     // Run a test, which must find the fault
     ring_write(RESET_CONFIG, 16'h0001, 0);
+    fork
+      time_idle_bist("first memory test");
+    join_none
     ring_apply_now();
     bist_watch = 0;
     wait_ring(12);
@@ -1440,6 +1475,9 @@ module ecr_router_tb;
     // Repeat the test, which clears the result while it runs
     phase = "repeated memory test";
     ring_write(RESET_CONFIG, 16'h0001, 0);
+    fork
+      time_idle_bist("repeated memory test");
+    join_none
     ring_apply_now();
     bist_watch = 0;
     wait_ring(12);
