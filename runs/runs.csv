@@ -37,3 +37,5 @@ top-r03,7db3419,top,routing,,0.0,-21.3,,0,48561,6828.5,"layout of record; full s
 top-r04,df26893,top,routing,1.4,,-28.1,,0,48749,6839.0,"layout of record: M9 1.6 um straps every 5.2 um for each net (774 bump points a net); route report: func/capture SS setup +1.4/-2.1 ps, func/capture FF hold -10.8/-8.6 ps, shift hold -23.9 FF/-28.1 SS, all input-port paths; hold cells 10.41% top, 3.47% block; SLVT 13.7% top, 7.9% block; util 78.9%; 0 router violations; flat timing, memory test and final shift simulation pass; full sign-off in runs/top-r04.rst"
 part-r04,7376623,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"sign-off PASS (28 checks, die area goal included); die 152.82 x 228.96 um (34,990 um2), core margin 0.54 um; root clock mux buffered, LVT tree: register latency 279.7 ps SS / 176.3 ps FF (380.4 / 200.7 in part-r03); SRAM clocks 45-54 ps behind their writers at SS; hold margin 8 ps; setup +32.7 ps SS, hold +4.1 ps FF; clock slew 26.7 ps TT; hold cells 2.09%; util 61.1%; SLVT 5.4%; power 54.7 mW functional, 12.1 mW shift; drop 0.23% / 0.035%"
 top-r05,beafda4,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"sign-off PASS (29 checks, die area goal included) at 4 threads in 85 min; die 668.196 x 296.73 um (198,274 um2); core clock mux buffered, LVT tree, partition branches LVT BUFx16f every 60 um, partitions matched to the top registers they trade data with; register latency 471.1 ps SS / 275.3 ps FF (sign-off mean); routed repair adds an input-port hold step at FF, one corner and mode a session, within the SS setup slack; shift mode drops functional-input checks at scan flops' D pins; setup +21.4 ps SS, hold +0.16 ps FF (act_in), +9.5 ps shift FF; hold cells 7.21% top, 2.81% block; SLVT 5.2% block; util 78.6%; drop 1.92% VDD / 1.87% VSS functional (271.1 mW), 0.43% shift (59.2 mW); flat timing, memory test, final shift simulation pass"
+release-r01,9cf6486,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of part-r04; SIGNOFF PASS 28 checks (lock compared in the top's run), record 15 of 15, 30.8 min at 8 threads, 24.8 GiB machine peak, no swap"
+release-r01,9cf6486,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of top-r05; SIGNOFF PASS 30 checks, record 16 of 16, mutants 90% / 70%, 88.9 min at 4 threads, 36.3 GiB machine peak, no swap; shift variants pass power and ir; own checks pass (scan-toggle, routed-check, flat-timing, memory-test, scan-shift-final)"
