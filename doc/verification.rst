@@ -181,8 +181,9 @@ Surviving mutants
 
 With its default draw, the top's sign-off mutant check catches 27 of the 30
 mutants drawn over all modules and 14 of the 20 drawn in control logic (90% and
-70%, run top-r05). The partition's catches 90% and 80% (run part-r04). The
-survivors change nothing that a port can show, for the reasons below.
+70%, runs top-r05 and bench-r01). The partition's catches 93.3% and 85% (run
+bench-r01). The survivors change nothing that a port can show, for the reasons
+below.
 
 ==========================================  ================================================
 Mutant                                      Reason

@@ -39,3 +39,4 @@ part-r04,7376623,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"sign-off PASS 
 top-r05,beafda4,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"sign-off PASS (29 checks, die area goal included) at 4 threads in 85 min; die 668.196 x 296.73 um (198,274 um2); core clock mux buffered, LVT tree, partition branches LVT BUFx16f every 60 um, partitions matched to the top registers they trade data with; register latency 471.1 ps SS / 275.3 ps FF (sign-off mean); routed repair adds an input-port hold step at FF, one corner and mode a session, within the SS setup slack; shift mode drops functional-input checks at scan flops' D pins; setup +21.4 ps SS, hold +0.16 ps FF (act_in), +9.5 ps shift FF; hold cells 7.21% top, 2.81% block; SLVT 5.2% block; util 78.6%; drop 1.92% VDD / 1.87% VSS functional (271.1 mW), 0.43% shift (59.2 mW); flat timing, memory test, final shift simulation pass"
 release-r01,9cf6486,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of part-r04; SIGNOFF PASS 28 checks (lock compared in the top's run), record 15 of 15, 30.8 min at 8 threads, 24.8 GiB machine peak, no swap"
 release-r01,9cf6486,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of top-r05; SIGNOFF PASS 30 checks, record 16 of 16, mutants 90% / 70%, 88.9 min at 4 threads, 36.3 GiB machine peak, no swap; shift variants pass power and ir; own checks pass (scan-toggle, routed-check, flat-timing, memory-test, scan-shift-final)"
+bench-r01,1f02c86,both,function,,,,,,,,"sign-off's function checks (lock, design, bench, coverage, mutants, gatesim) on the strengthened testbench: partition mutants 93.3% / 85% (90% / 80% at release-r01), top 90% / 70%; bench and gatesim pass at both levels; layouts untouched"

@@ -18,15 +18,18 @@ drawn by `make partition-routed-image`, is in
 
 ## State
 
-Both levels are **signed off**. Each passed one whole run of the sign-off
-command in every mode, with the shift workload run again for power and drop:
-the partition in run part-r04 (layout of commit 7376623, 28 checks passed),
-the top in run top-r05 (layout of commit beafda4, 29 checks passed, its four
-partitions those of part-r04). Both die areas meet the specification's goals.
-The shift simulation of all 40 chains and the memory test of all 42 SRAMs pass
-on the final netlists, and flat timing across the hierarchy passes with the
-shift phases measured. The figures below come from those runs; the records
-are in runs/. Release 1.0 is not declared yet (see "Release").
+This is **release 1.0**, signed off at commit 9cf6486. `make signoff` with the
+release bars, run in a clean clone of that commit, rebuilt both levels to GDS
+and gave SIGNOFF PASS at both (run release-r01): the partition with 28 checks
+passed, the top with 30. The variants with the shift workload passed power and
+drop, and the project's own checks passed on the same layouts (shift-phase
+timing across the hierarchy, the memory test of all 42 SRAMs and the shift
+simulation of all 40 chains on the final netlists, the routed check and the
+scan toggle rate). The routed layouts are byte for byte those of runs part-r04
+(layout of commit 7376623) and top-r05 (layout of commit beafda4), and every
+recorded figure of those runs was measured again equal. Both die areas meet
+the specification's goals. The figures below come from those runs; the
+records are in runs/.
 
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
 reason from a report, a review or a failing test. None was made.
@@ -56,7 +59,7 @@ reason from a report, a review or a failing test. None was made.
 | Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, STATUS 0x0001 | `make memory-test`, top-r05 |
 | Shift simulation, final netlists | every chain | 40 chains, every bit checked, 0 errors | `make scan-shift-final`, top-r05 |
 | Line and branch coverage | 90% | 99.2% lines, 97.4% branches (top); 99.1% / 98.4% (partition) | top-r05, part-r04 |
-| Mutants caught, all / control | 85% / 70% | 90% / 70% top, 90% / 80% partition | top-r05, part-r04 |
+| Mutants caught, all / control | 85% / 70% | 90% / 70% top; partition 90% / 80% at the release, 93.3% / 85% with the testbench after it | release-r01, bench-r01 |
 | Cells, partition | 68,000 planned | 56,285 logic cells, 63,828 placed | part-r04 |
 | Cells, top | 30,000 planned | 29,972 logic cells, 44,193 placed | top-r05 |
 | Cells in all | 4 x 68,000 + 30,000 planned | 255,112 logic cells | top-r05 |
@@ -73,15 +76,18 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 
 ### What is open
 
-- Release 1.0 is not declared: the top's release run failed its mutant check
-  because a proof was killed for want of memory at 4 threads, though the
-  top's run of record (top-r05) passed at 4 threads (runs/memory-r01.rst). A
-  thread count that fits every time is not yet found; 3 is the next to try.
-- `make signoff` has not been run as one target from a clean checkout. Its
-  steps were run one by one on the build of commit beafda4 (sign-off of both
-  levels and their shift variants, `scan-toggle`, `routed-check`,
-  `flat-timing`, `memory-test`, `scan-shift-final`), and a clean clone
-  rebuilt both routed layouts byte for byte.
+- The top's sign-off run needs more memory than the machine's 47.2 GiB when
+  the mutant check's two synthesis passes (16.7 and 17.0 GB) meet beside the
+  command's own process (14.7 GB). The sign-off machine has a 32 GiB swap file
+  for that case, and `make signoff` stops before the top's run when memory and
+  swap come to less than 72 GiB. In release-r01 the passes ran apart and no
+  swap was used (runs/memory-r02.rst).
+- The shift variants of each level run the power and drop checks only, so
+  their verdict is SIGNOFF PARTIAL. The other checks would read the same files
+  as the level's full run.
+- The testbench was strengthened after the release commit, so that two
+  partition mutants that survived in release-r01 are now caught (see
+  "Testbench after the release").
 - CI takes 44 to 49 minutes, well inside its limit of 180 but above the 30
   aimed at; the top's mutant check is 23 minutes of it.
 - The top's hold slack at FF on `act_in` is +0.16 ps in sign-off, against
@@ -132,17 +138,22 @@ The whole sign-off is
 
     make signoff
 
-which runs `signoff run` in full at both levels, each again with the shift
-workload for power and drop (the variant `-shift`), then the toggle rate of
-the shift workload on every chain (`make scan-toggle`), the routed check, flat
-timing across the hierarchy with the shift-phase measurement
-(`make flat-timing`), the memory test on the final netlists
-(`make memory-test`) and the shift simulation on the final netlists
-(`make scan-shift-final`), each with its bad inputs. Sign-off runs at
-`SIGNOFF_CORES` threads (4), one run at a time with nothing else beside it:
-the top's mutant proofs need about 27 GiB there, and one of its runs at 4
-threads still ran out of memory (runs/memory-r01.rst). The top's run of
-record took 85 minutes, the partition's 25 at 8 threads.
+which builds both levels to GDS as CI does (`make signoff-layouts`; on a built
+tree only the route reports run again), runs `signoff run` in full at both
+levels, each again with the shift workload for power and drop (the variant
+`-shift`), then the toggle rate of the shift workload on every chain
+(`make scan-toggle`), the routed check, flat timing across the hierarchy with
+the shift-phase measurement (`make flat-timing`), the memory test on the final
+netlists (`make memory-test`) and the shift simulation on the final netlists
+(`make scan-shift-final`), each with its bad inputs. The partition's sign-off
+runs at 8 threads and the top's at 4 (`SIGNOFF_PART_CORES`,
+`SIGNOFF_TOP_CORES`), one run at a time with nothing else beside them. Before
+the top's run, `make signoff-memory` checks that memory and swap come to at
+least 72 GiB (`SIGNOFF_TOP_MIN_GIB`, runs/memory-r02.rst).
+`make signoff SIGNOFF_RELEASE=--release` applies the release bars, which
+compare every figure with runs/signoff.csv; without it, each full run writes
+its figures there (`--record`). In release-r01 the whole target took 2 hours
+29 minutes after an 11-minute build of both layouts.
 
 The views for chip integration are built by
 
@@ -156,18 +167,31 @@ Other targets: `make partition-final`, `make top-final`, `make help`.
 
 ## Release
 
-Release 1.0 is **not declared**. The partition's release run
-(`signoff run --release`, which allows no open item and compares every
-recorded figure with runs/signoff.csv) passed at commit b88359a in 26 minutes
-at 8 threads:
+Release 1.0 is commit 9cf6486. Its sign-off is run release-r01
+(runs/release-r01.rst), `make signoff SIGNOFF_RELEASE=--release` in a clean
+clone of that commit:
 
-    SIGNOFF PASS ecr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ecr_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ecr_router: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run at the same commit, at 4 threads and alone, passed
-every check up to the mutant check, which failed because one of its proofs
-was killed for want of memory (23 of 30 mutants caught, where the run of
-record caught 27). It was stopped there, before its drc check. Release 1.0
-waits for a top release run that fits the machine's memory.
+The partition's lock check found no locked limits beside the clone. The top's
+run, which came after they were put there, compared both levels' limits files
+and passed. The shift variants passed power and ir, and every own check of the
+target passed. The hand-off views of the release are built by `make handoff`
+from the same layouts ([doc/handoff.rst](doc/handoff.rst)).
+
+### Testbench after the release
+
+Two partition mutants that survived in release-r01 can be seen at the block's
+ports, so the testbench was strengthened at commit 1f02c86: the special run
+sweeps the capacity from 1 to 16 over uniform batches, and the memory-test
+runs require `ing_ready` high again within 2,600 core cycles of the apply.
+Sign-off's function checks (bench, coverage, mutants and the gate-level runs
+on both netlists) passed on it at both levels, and the partition's mutant
+figures rose from 90% / 80% to 93.3% / 85% (run bench-r01). The layouts are
+untouched, so the rest of release-r01 stands for this commit too. The five
+partition survivors left change nothing that a port can show
+([doc/verification.rst](doc/verification.rst), "Surviving mutants").
 
 ## Documents
 
