@@ -74,6 +74,9 @@ scan-shift-final       all 40 chains, 151,250 bits checked, 0 failures
 
 Each has its bad cases, which failed as they must. The call took 2 hours
 29 minutes, and the top's sign-off run used no swap (runs/memory-r02.rst).
+Afterwards ``make handoff handoff-bad`` in the same clone built every view of
+*Hand-off views* from these layouts, and every spoiled input failed, in
+40 seconds.
 
 Not covered
 -----------

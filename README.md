@@ -177,8 +177,8 @@ clone of that commit:
 The partition's lock check found no locked limits beside the clone. The top's
 run, which came after they were put there, compared both levels' limits files
 and passed. The shift variants passed power and ir, and every own check of the
-target passed. The hand-off views of the release are built by `make handoff`
-from the same layouts ([doc/handoff.rst](doc/handoff.rst)).
+target passed. `make handoff` then built the hand-off views from the same
+layouts in the same clone, in 40 s ([doc/handoff.rst](doc/handoff.rst)).
 
 ### Testbench after the release
 
