@@ -65,6 +65,11 @@ reason from a report, a review or a failing test. None was made.
 | Cells in all | 4 x 68,000 + 30,000 planned | 255,112 logic cells | top-r05 |
 | SRAMs | 42 | 32 in the partitions, 10 in the top | top-r05 |
 
+The runs come from these commits: part-r04 from the layout of 7376623,
+top-r05 from that of beafda4, drop-r01 from the figures of those two runs,
+release-r01 from 9cf6486 (the same layouts, every recorded figure equal) and
+bench-r01 from 1f02c86. runs/runs.csv lists every run with its commit.
+
 Sixteen top-k units give 56,300 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range. Nothing is padded and
 no function is cut.
