@@ -93,8 +93,8 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 - The testbench was strengthened after the release commit, so that two
   partition mutants that survived in release-r01 are now caught (see
   "Testbench after the release").
-- CI takes 44 to 49 minutes, well inside its limit of 180 but above the 30
-  aimed at; the top's mutant check is 23 minutes of it.
+- CI takes 49 minutes, well inside its limit of 180 but above the 30 aimed
+  at, and the top's mutant check is 23.5 minutes of it.
 - The top's hold slack at FF on `act_in` is +0.16 ps in sign-off, against
   +9.7 ps in the project's route report of the same layout. The two extract
   the wires apart and so pick different reference registers for the port
@@ -134,10 +134,10 @@ misses that `signoff/pending` lists, and a check on spoiled reports), the
 floorplan and scan checks, the shift simulation through all 40 chains of the
 placed netlists, `signoff run --early` on each placed level and the equivalence
 proof of each placed netlist. Each step's log is in `build/ci/`. In a clean
-clone of commit 6e4ba35, with an empty `HOME` and `CI=true`, `.ci/run` passed
-all 19 steps in 49 minutes (2,954 s) while a sign-off run shared the machine;
-the routed DEFs of both levels came out byte for byte equal to those of runs
-part-r04 and top-r05.
+clone of commit 7141675, with an empty `HOME` and `CI=true` and nothing else on
+the machine, `.ci/run` passed all 19 steps in 49 minutes (2,924 s), 23.5 of
+them in the top's mutant check. The routed DEFs of both levels came out byte
+for byte equal to those of runs part-r04 and top-r05.
 
 The whole sign-off is
 
