@@ -104,8 +104,8 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
   phase 0 it is 2,242 ps, 8 ps short of 2,250 ps. The specification's figure
   is read at the phases' means, as the flat timing check judges it.
 - The partition's SRAM clocks come 45 to 54 ps after the registers that write
-  them at SS, where the clock tree step aims for about 50 ps ahead. SRAM setup and hold
-  are met (runs/part-r04.rst).
+  them at SS, where the clock tree step aims for about 50 ps ahead. SRAM setup
+  and hold are met (runs/part-r04.rst).
 - The flow leaves cells of the platform's dont-use list in the netlists (HB
   delay cells on purpose, small inverters and gates from the stock flow's
   repair), which pass every sign-off check (runs/cells-r01.rst).
