@@ -12,6 +12,11 @@ PNR_RUN        = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 # Pictures need the open OpenROAD, which reads DEF but not the router's database
 IMAGE_EXE     ?= openroad
 
+# Extraction of routed wires in the open OpenROAD, from DEF, as sign-off
+# extracts them: the router's own extraction reads about 8% more capacitance
+EXTRACT_EXE   ?= openroad
+EXTRACT_RUN    = $(EXTRACT_EXE) -no_init -threads $(NUM_CORES) -exit
+
 # Simulation
 SIM_EXE       ?= poppy
 SIM_RUN        = $(SIM_EXE) sim
