@@ -20,9 +20,9 @@ FLAT_TIMEOUT ?= 600
 FLAT_INPUTS ?= signoff
 ifeq ($(FLAT_INPUTS),routed)
 FLAT_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/ecr_router/orfs/results/asap7/ecr_router/base/6_final.v
-FLAT_TOP_SPEF     ?= $(PROJECT_ROOT)/build/ecr_router/reports/routed/@MODE@_@CORNER@.spef
+FLAT_TOP_SPEF     ?= $(PROJECT_ROOT)/build/ecr_router/reports/routed/6_final.spef
 FLAT_PART_NETLIST ?= $(PROJECT_ROOT)/build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.v
-FLAT_PART_SPEF    ?= $(PROJECT_ROOT)/build/ecr_partition/routed_views/ecr_partition_@CORNER@.spef
+FLAT_PART_SPEF    ?= $(PROJECT_ROOT)/build/ecr_partition/routed_views/ecr_partition.spef
 else
 FLAT_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/signoff/ecr_router/layout/final.v
 FLAT_TOP_SPEF     ?= $(PROJECT_ROOT)/build/signoff/ecr_router/parasitics/@CORNER@.spef
@@ -91,7 +91,7 @@ fi
 @grep -F -- "$(4)" $(FLAT_BAD_DIR)/$(1)/summary.txt | sed 's/^/    /'
 endef
 
-FLAT_BAD_CASES := late-phase stopped-phase missing-spef tight-setup time-out truncated-log garbled-log
+FLAT_BAD_CASES := late-phase stopped-phase missing-spef tight-setup time-out truncated-log garbled-log flop-spacing
 .PHONY: flat-timing-bad $(FLAT_BAD_CASES:%=flat-bad-%)
 .NOTPARALLEL: flat-timing-bad
 flat-timing-bad: $(FLAT_BAD_CASES:%=flat-bad-%)
@@ -147,3 +147,27 @@ flat-bad-garbled-log: flat-bad-late-phase
 	  || (echo "flat-timing-bad: case garbled-log failed, but not for the unparsed figure"; exit 1)
 	@echo "flat-timing-bad: case garbled-log failed as expected:"
 	@grep -F "flat: fail shift SS hold_wns_ps is not a finite number" $(FLAT_BAD_DIR)/garbled-log/summary.txt | sed 's/^/    /'
+
+# Spacings of release 1.0 at SS, written into the late-phase case's log: every
+# mean lies inside the window, and the latest flop of phase 0 and the
+# earliest of phase 1 lie 2,242 ps apart
+FLAT_RELEASE_SPACINGS := 01 2277 2242.1 2313.8 12 2530.3 2501.9 2558.8 23 2652.1 2623.6 2680.5 30 2540.6 2503.8 2575.5
+flat-bad-flop-spacing: flat-bad-late-phase
+	@mkdir -p $(FLAT_BAD_DIR)/flop-spacing
+	@set -- $(FLAT_RELEASE_SPACINGS); edits=""; \
+	while [ $$# -gt 0 ]; do \
+	  edits="$$edits s/\(spacing_$$1_ps\) .*/\1 $$2/; s/\(spacing_$$1_low_ps\) .*/\1 $$3/; s/\(spacing_$$1_high_ps\) .*/\1 $$4/;"; \
+	  shift 4; \
+	done; \
+	sed "$$edits" $(FLAT_BAD_DIR)/late-phase/shift_SS.log > $(FLAT_BAD_DIR)/flop-spacing/shift_SS.log
+	@if python3 $(FLAT_SUMMARY) --logs $(FLAT_BAD_DIR)/flop-spacing --modes shift --corners SS \
+	    --out $(FLAT_BAD_DIR)/flop-spacing/summary.txt > $(FLAT_BAD_DIR)/flop-spacing.out; then \
+	  echo "flat-timing-bad: case flop-spacing passed, but it must fail"; exit 1; \
+	fi
+	@if grep -E -q "flat: fail shift SS spacing_[0-9]+_ps" $(FLAT_BAD_DIR)/flop-spacing/summary.txt; then \
+	  echo "flat-timing-bad: case flop-spacing failed on a mean, which must pass"; exit 1; \
+	fi
+	@grep -q -F "flat: fail shift SS spacing_01_low_ps 2242.1" $(FLAT_BAD_DIR)/flop-spacing/summary.txt \
+	  || (echo "flat-timing-bad: case flop-spacing failed, but not on the flops of phases 0 and 1"; exit 1)
+	@echo "flat-timing-bad: case flop-spacing failed as expected:"
+	@grep "flat: fail" $(FLAT_BAD_DIR)/flop-spacing/summary.txt | sed 's/^/    /'

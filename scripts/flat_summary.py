@@ -24,7 +24,7 @@ COMMON_KEYS = [
 ] + [f"u_part{part}_{check}_wns_ps" for part in range(4) for check in ("setup", "hold")]
 SHIFT_KEYS = ["divider_flops", "unclocked_flops", "misplaced_flops"] + [
     f"phase{phase}_{item}" for phase in range(4) for item in ("flops", "mean_ps", "skew_ps")
-] + [f"spacing_{pair}_ps" for pair in ("01", "12", "23", "30")]
+] + [f"spacing_{pair}{kind}_ps" for pair in ("01", "12", "23", "30") for kind in ("", "_low", "_high")]
 
 
 def number(value):
@@ -100,8 +100,10 @@ def judge(figures, mode, corner, failures):
         check(f"phase{phase}_skew_ps", lambda value: value <= SKEW_LIMIT_PS, f"is above {SKEW_LIMIT_PS:g}")
     low = SPACING_PS - SPACING_MARGIN_PS
     high = SPACING_PS + SPACING_MARGIN_PS
+    # Judge the means, and the latest and earliest flop of each pair
     for pair in ("01", "12", "23", "30"):
-        check(f"spacing_{pair}_ps", lambda value: low <= value <= high, f"is outside {low:g} to {high:g}")
+        for kind in ("", "_low", "_high"):
+            check(f"spacing_{pair}{kind}_ps", lambda value: low <= value <= high, f"is outside {low:g} to {high:g}")
 
 
 def main():
