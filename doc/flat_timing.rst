@@ -40,15 +40,16 @@ Variable                Default
 ======================  ==========================================================
 
 With ``FLAT_INPUTS=routed`` the four design inputs default to the routed
-databases' netlists and the parasitics that the route reports extract:
+databases' netlists and the parasitics that the route report and the
+partition's views extract from the routed DEFs, as sign-off does:
 
 ======================  ==============================================================================
 Variable                Default with ``FLAT_INPUTS=routed``
 ======================  ==============================================================================
 ``FLAT_TOP_NETLIST``    ``build/ecr_router/orfs/results/asap7/ecr_router/base/6_final.v``
-``FLAT_TOP_SPEF``       ``build/ecr_router/reports/routed/@MODE@_@CORNER@.spef``
+``FLAT_TOP_SPEF``       ``build/ecr_router/reports/routed/6_final.spef``
 ``FLAT_PART_NETLIST``   ``build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.v``
-``FLAT_PART_SPEF``      ``build/ecr_partition/routed_views/ecr_partition_@CORNER@.spef``
+``FLAT_PART_SPEF``      ``build/ecr_partition/routed_views/ecr_partition.spef``
 ======================  ==============================================================================
 
 The partition's own Liberty view is never read, because its netlist stands in
@@ -72,7 +73,11 @@ divider, which run on ``test_clk`` itself, are left out. The arrival of a flop
 is the midpoint of the early and late rising arrival at its clock pin, which
 removes the derates. It includes the phase's edge in the constraints (phase n
 rises at n times 2.5 ns), so the spacing of phases n and n+1 is the difference
-of their mean arrivals.
+of their mean arrivals. The spacing of the worst pair of flops is judged as
+well: from the latest flop of phase n to the earliest of phase n+1
+(``spacing_NM_low_ps``), and from the earliest of phase n to the latest of
+phase n+1 (``spacing_NM_high_ps``). Every flop of a phase then sees its
+neighbours' edges inside the window, which the means alone do not show.
 
 =================================  ===============================================
 Figure                             Passes when
@@ -88,6 +93,8 @@ Figure                             Passes when
 ``phaseN_flops``                   above 0 for each phase
 ``phaseN_skew_ps``                 at most 120 (latest minus earliest flop)
 ``spacing_01_ps`` to ``_30_ps``    between 2250 and 2750
+``spacing_NM_low_ps``              between 2250 and 2750, for each adjacent pair
+``spacing_NM_high_ps``             between 2250 and 2750, for each adjacent pair
 ``unclocked_flops``                0 (flops that no clock reaches)
 ``misplaced_flops``                0 (flops on another phase than their block's)
 =================================  ===============================================
@@ -96,8 +103,7 @@ A session that ends with an error, runs out of time or leaves a figure out
 fails, and so does any ``flat:`` line in its log that cannot be read. The
 slack over all paths (``setup_wns_ps`` and ``hold_wns_ps``), the total
 negative slack, the spread of phase 0 over the top's flops and partition 0's
-apart, the skew with the derates kept and the spacing of the worst pair of
-flops (``spacing_NM_low_ps`` and ``_high_ps``) are reported but not judged.
+apart and the skew with the derates kept are reported but not judged.
 
 The slack over all paths includes the port paths, which are left to each
 level's own sign-off. The port budgets of the top's constraints count from a
@@ -148,6 +154,8 @@ Case                Bad input                                              Expec
 ``time-out``        a time limit of 5 s                                    ``session timed out``
 ``truncated-log``   the late-phase log cut before the phase figures        ``missing figures``
 ``garbled-log``     the late-phase log with ``hold_wns_ps -nan``           ``hold_wns_ps is not a finite number``
+``flop-spacing``    the late-phase log with release 1.0's spacings at SS,  ``spacing_01_low_ps 2242.1``, and no
+                    whose means all lie inside the window                  failure on a mean
 ==================  =====================================================  ======================================
 
 The cases run in shift mode at SS, except ``missing-spef`` (func, FF),

@@ -137,8 +137,9 @@ inversions must agree with the listing.
 Parasitics
 ~~~~~~~~~~
 
-Each level is extracted once from its routed database, with the kit's
-``setRC.tcl`` and ``rcx_patterns.rules``. The kit has a single extraction rule
+Each level is extracted once from its routed DEF, with the kit's via
+resistances and ``rcx_patterns.rules``, in the same way as sign-off extracts
+it. The kit has a single extraction rule
 set, so the SS, TT and FF files of a level are identical and the corners differ
 only in their cell libraries. The top's file covers the top's own nets, with the
 partitions as macros. To time the block flat, read the partition's file once

@@ -1,7 +1,7 @@
 # Own checks of the routed levels
 
 PART_ROUTE_DRC := $(PART_BUILD)/orfs/reports/asap7/ecr_partition/base/5_route_drc.rpt
-TOP_ROUTE_DRC  := $(foreach step,capture setup port_hold shift,\
+TOP_ROUTE_DRC  := $(foreach step,capture setup port_hold phases shift,\
   $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(step)_drc.rpt)
 ROUTED_CHECK = python3 $(PROJECT_ROOT)/scripts/routed_check.py
 

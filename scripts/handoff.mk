@@ -35,15 +35,21 @@ define handoff_require
 done; exit $$missing
 endef
 
-# Parasitics of one level, one extraction written for every corner
-# $(1) level, $(2) routed database
+# Parasitics of one level, one extraction of its routed DEF written for every
+# corner, as sign-off extracts it
+# $(1) level, $(2) routed DEF, $(3) LEF files
 HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(1)/$(1)_%.spef)
 define handoff_extract
 @echo "handoff: extracting $(1) from $(call HANDOFF_RELATIVE,$(2))"
-@HANDOFF_DB=$(2) HANDOFF_SPEFS="$(call HANDOFF_SPEFS,$(1))" \
-  timeout $(HANDOFF_TIMEOUT) $(PNR_RUN) $(HANDOFF_SCRIPTS)/parasitics.tcl > $(HANDOFF_WORK)/logs/$(1)_parasitics.log 2>&1 \
+@EXTRACT_LEFS="$(3)" EXTRACT_KIT=$(FLOW_HOME)/platforms/asap7 EXTRACT_DEF=$(2) \
+  EXTRACT_SPEF=$(firstword $(call HANDOFF_SPEFS,$(1))) \
+  timeout $(HANDOFF_TIMEOUT) $(EXTRACT_RUN) $(PROJECT_ROOT)/flow/common/extract.tcl > $(HANDOFF_WORK)/logs/$(1)_parasitics.log 2>&1 \
   || (tail -20 $(HANDOFF_WORK)/logs/$(1)_parasitics.log; echo "handoff: FAIL extraction of $(1)"; exit 1)
-@grep '^handoff:' $(HANDOFF_WORK)/logs/$(1)_parasitics.log
+@grep '^extract:' $(HANDOFF_WORK)/logs/$(1)_parasitics.log
+@for spef in $(wordlist 2,9,$(call HANDOFF_SPEFS,$(1))); do \
+  cp $(firstword $(call HANDOFF_SPEFS,$(1))) $$spef; \
+  echo "handoff: wrote $$spef, a copy of $(notdir $(firstword $(call HANDOFF_SPEFS,$(1))))"; \
+done
 @for spef in $(call HANDOFF_SPEFS,$(1)); do \
   nets=$$(grep -c '^\*D_NET' $$spef); \
   [ "$${nets:-0}" -gt 0 ] || { echo "handoff: FAIL no nets in $$spef"; exit 1; }; \
@@ -58,7 +64,7 @@ $(foreach mode,$(HANDOFF_MODES),--file $(1)/constraints/$(mode).sdc "constraints
 --file $(1)/$(1).v "$(call HANDOFF_RELATIVE,$(2).v)" \
 --file $(1)/scan_chains.csv "scan_chains.py, from $(1).v and $(call HANDOFF_RELATIVE,$(3))" \
 --file $(1)/scan_order.txt "scan_chains.py, from $(1).v and $(call HANDOFF_RELATIVE,$(3))" \
-$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$(corner).spef "parasitics.tcl, from $(call HANDOFF_RELATIVE,$(2).odb)") \
+$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$(corner).spef "extract.tcl, from $(call HANDOFF_RELATIVE,$(2).def)") \
 --file $(1)/$(1)_pins.csv "pin_order.py, from $(call HANDOFF_RELATIVE,$(2).def)"
 endef
 
@@ -125,8 +131,8 @@ handoff:
 	  --table $(HANDOFF_WORK)/ecr_router/scan_chains.csv --order $(HANDOFF_WORK)/ecr_router/scan_order.txt
 
 	@echo "handoff: parasitics, one session a level"
-	$(call handoff_extract,ecr_partition,$(HANDOFF_PART_FINAL).odb)
-	$(call handoff_extract,ecr_router,$(HANDOFF_TOP_FINAL).odb)
+	$(call handoff_extract,ecr_partition,$(HANDOFF_PART_FINAL).def,$(PART_LEFS))
+	$(call handoff_extract,ecr_router,$(HANDOFF_TOP_FINAL).def,$(TOP_ROUTED_LEFS))
 
 	@echo "handoff: constraints of $(HANDOFF_MODES)"
 	cp $(HANDOFF_MODES:%=$(PROJECT_ROOT)/constraints/ecr_partition/%.sdc) $(HANDOFF_WORK)/ecr_partition/constraints/

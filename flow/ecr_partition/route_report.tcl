@@ -12,9 +12,7 @@ set_propagated_clock [all_clocks]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 if {$::env(REPORT_WIRES) eq "routed"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(REPORT_DIR)/$::env(REPORT_CORNER).spef
-  read_spef $::env(REPORT_DIR)/$::env(REPORT_CORNER).spef
+  read_spef $::env(REPORT_SPEF)
 } else {
   estimate_parasitics -global_routing
 }

@@ -10,13 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(VIEW_LIB)].spef
-write_spef $spef
-read_spef $spef
+# Read the routed wires
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name ecr_partition_$::env(VIEW_CORNER) -cell_name ecr_partition $::env(VIEW_LIB)

@@ -201,16 +201,26 @@ partition-final: partition-route
 $(PART_ROUTED):
 	@echo "no routed partition yet: run make partition-final"; exit 1
 
+# Routed wires, extracted once from the routed DEF as sign-off extracts them
+PART_ROUTED_DEF  := $(PART_RESULTS)/6_final.def
+PART_ROUTED_SPEF := $(PART_BUILD)/routed_views/ecr_partition.spef
+
+$(PART_ROUTED_SPEF): $(PART_ROUTED) $(PROJECT_ROOT)/flow/common/extract.tcl
+	@mkdir -p $(dir $@)
+	EXTRACT_LEFS="$(PART_LEFS)" EXTRACT_KIT=$(ASAP7_DIR) EXTRACT_DEF=$(PART_ROUTED_DEF) EXTRACT_SPEF=$@ \
+	  $(EXTRACT_RUN) $(PROJECT_ROOT)/flow/common/extract.tcl > $(basename $@)_extract.log 2>&1 \
+	  || (tail -20 $(basename $@)_extract.log; exit 1)
+
 # Slack, clock tree, SRAM taps, hold cells by cause, SLVT share and
 # utilization of the routed partition, one corner a session
 PART_ROUTE_REPORTS := $(PART_BUILD)/reports/routed
 
 .PHONY: partition-route-report
-partition-route-report: $(PART_ROUTED)
+partition-route-report: $(PART_ROUTED) $(PART_ROUTED_SPEF)
 	@mkdir -p $(PART_ROUTE_REPORTS)
 	$(foreach corner,SS TT FF,REPORT_CORNER=$(corner) REPORT_LIBS="$(call PART_CORNER_LIBS,$(corner))" \
 	  REPORT_DB=$(PART_ROUTED) REPORT_SDC=$(PROJECT_ROOT)/constraints/ecr_partition/func.sdc \
-	  REPORT_WIRES=routed REPORT_DIR=$(PART_ROUTE_REPORTS) \
+	  REPORT_WIRES=routed REPORT_SPEF=$(PART_ROUTED_SPEF) REPORT_DIR=$(PART_ROUTE_REPORTS) \
 	  $(PNR_RUN) $(PART_DIR)/route_report.tcl > $(PART_ROUTE_REPORTS)/$(corner).log 2>&1 \
 	  || (tail -20 $(PART_ROUTE_REPORTS)/$(corner).log; exit 1);)
 	@grep -h 'route_report:' $(PART_ROUTE_REPORTS)/*.log
@@ -222,10 +232,10 @@ PART_ROUTED_VIEWS := $(PART_BUILD)/routed_views
 .PHONY: partition-routed-views
 partition-routed-views: $(foreach corner,SS TT FF,$(PART_ROUTED_VIEWS)/ecr_partition_$(corner).lib)
 
-$(PART_ROUTED_VIEWS)/ecr_partition_%.lib: $(PART_ROUTED) $(PART_VIEW_SDC) $(PART_DIR)/routed_views.tcl
+$(PART_ROUTED_VIEWS)/ecr_partition_%.lib: $(PART_ROUTED) $(PART_ROUTED_SPEF) $(PART_VIEW_SDC) $(PART_DIR)/routed_views.tcl
 	@mkdir -p $(PART_ROUTED_VIEWS)
 	VIEW_CORNER=$* VIEW_LIBS="$(call PART_CORNER_LIBS,$*)" VIEW_DB=$(PART_ROUTED) VIEW_SDC=$(PART_VIEW_SDC) \
-	  VIEW_LIB=$@ $(if $(filter SS,$*),VIEW_LEF=$(PART_ROUTED_VIEWS)/ecr_partition.lef) \
+	  VIEW_SPEF=$(PART_ROUTED_SPEF) VIEW_LIB=$@ $(if $(filter SS,$*),VIEW_LEF=$(PART_ROUTED_VIEWS)/ecr_partition.lef) \
 	  $(PNR_RUN) $(PART_DIR)/routed_views.tcl > $(PART_ROUTED_VIEWS)/$*.log 2>&1 \
 	  || (tail -20 $(PART_ROUTED_VIEWS)/$*.log; exit 1)
 

@@ -5,7 +5,7 @@
 # session. Shift mode takes one corner a session, because with both loaded
 # the phases, which are generated clocks, take the slow corner's latency up
 # to the divider at the fast corner too.
-if {$::env(ECO_STEP) in {shift setup port_budget port_hold}} {
+if {$::env(ECO_STEP) in {shift phases phase_arrivals setup port_budget port_hold}} {
   set corners [list $::env(ECO_CORNER)]
 } else {
   set corners {slow fast}
@@ -22,9 +22,9 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# Extraction drops the router's patches from the database in memory, so a
-# session of its own writes the wires' parasitics before the repair.
+# Read the wires as sign-off extracts them
+# The make rule extracts each step's DEF in a session of its own, as
+# sign-off does, because the router's own extraction reads other wires.
 set platform $::env(PLATFORM_DIR)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -33,12 +33,6 @@ proc report_slack {label} {
   puts [format "eco: %s setup %.1f ps (%d ends), hold %.1f ps (%d ends)" $label \
     [sta::worst_slack -max] [sta::endpoint_violation_count max] \
     [sta::worst_slack -min] [sta::endpoint_violation_count min]]
-}
-if {$::env(ECO_STEP) eq "extract"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(ECO_SPEF)
-  puts "eco: wrote $::env(ECO_SPEF)"
-  exit
 }
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -54,6 +48,27 @@ proc port_ends {} {
     }
   }
   return $ends
+}
+
+# Rising arrival at a partition's shift clock pin after its phase's edge
+proc pin_arrival {phase} {
+  with_output_to_variable text [list report_arrival -digits 3 u_part$phase/shift_clk]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no rising clock arrival at u_part$phase/shift_clk"
+  }
+  set edge [sta::time_sta_ui [[sta::find_clock shift_clk$phase] time rise]]
+  expr {($early + $late) / 2.0 - $edge}
+}
+
+# Note the shift phases' pin arrivals at SS for the spacing step at FF
+if {$::env(ECO_STEP) eq "phase_arrivals"} {
+  set file [open $::env(ECO_PHASE_FILE) w]
+  foreach phase {0 1 2 3} {
+    puts $file "$phase [pin_arrival $phase]"
+    puts [format "eco: shift_clk%d pin at %.1f ps after its edge" $phase [pin_arrival $phase]]
+  }
+  close $file
+  exit
 }
 
 # Note each input-port end's setup slack at SS, as sign-off sets the budgets
@@ -166,6 +181,49 @@ if {$::env(ECO_STEP) eq "capture"} {
   set_false_path -hold -to $others
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   report_slack "after hold repair"
+} elseif {$::env(ECO_STEP) eq "phases"} {
+  # Delay phases 1 to 3 at their partition pins toward phase 0's pin
+  # Partition 0's pin is matched to the top's registers on phase 0 after the
+  # tree, so a phase whose pin is as late as partition 0's puts its flops
+  # one phase after phase 0's. The routes of phases 1 to 3 are shorter. The
+  # delay buffers grow by about twice their FF delay at SS, and phase 0's
+  # route by less, so the count is the one that leaves the smaller of the
+  # two corners' misses, with SS read from the step before.
+  set slow_arrival {}
+  set file [open $::env(ECO_PHASE_FILE)]
+  while {[gets $file line] >= 0} {
+    lassign $line phase arrival
+    dict set slow_arrival $phase $arrival
+  }
+  close $file
+  set ratio $::env(ECO_PHASE_SLOW_RATIO)
+  set target [pin_arrival 0]
+  puts [format "eco: partition 0 pin at %.1f ps after its edge at FF, %.1f at SS" \
+    $target [dict get $slow_arrival 0]]
+  set delays {}
+  foreach phase {1 2 3} {
+    set fast_miss [expr {$target - [pin_arrival $phase]}]
+    set slow_miss [expr {[dict get $slow_arrival 0] - [dict get $slow_arrival $phase]}]
+    set step 10.0
+    set count 0
+    lassign [[[$block findInst u_part$phase] findITerm shift_clk] getAvgXY] found x y
+    while {$count < 32 && max(abs($fast_miss - $step), abs($slow_miss - $ratio * $step))
+           < max(abs($fast_miss), abs($slow_miss))} {
+      incr count
+      set before [pin_arrival $phase]
+      lappend delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins u_part$phase/shift_clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 2.0}]] \
+        -buffer_name shift_clk${phase}_delay -net_name shift_clk${phase}_delay_net]
+      set step [expr {[pin_arrival $phase] - $before}]
+      set fast_miss [expr {$fast_miss - $step}]
+      set slow_miss [expr {$slow_miss - $ratio * $step}]
+    }
+    puts [format "eco: shift_clk%d %d delay buffers, pin %.1f ps early at FF and about %.1f at SS" \
+      $phase $count $fast_miss $slow_miss]
+  }
+  if {[llength $delays]} {
+    set_dont_touch $delays
+  }
 } else {
   # Repair the scan paths, the ports and the partition pins only
   source $::env(PROJECT_ROOT)/flow/ecr_router/scan_ends.tcl
@@ -220,13 +278,5 @@ global_connect
 check_placement -verbose
 
 write_db $::env(ECO_OUT)
-
-# Time the result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_slack after
-report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_setup_after.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_hold_after.rpt
+write_def $::env(ECO_DEF)
+puts "eco: wrote $::env(ECO_OUT) and its DEF"

@@ -16,11 +16,7 @@ set mode $::env(REPORT_MODE)
 set tag ${mode}_$corner
 switch $::env(REPORT_WIRES) {
   routed {
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(REPORT_DIR)/$tag.spef
-    read_spef $::env(REPORT_DIR)/$tag.spef
+    read_spef $::env(REPORT_SPEF)
   }
   global {
     estimate_parasitics -global_routing

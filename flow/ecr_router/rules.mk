@@ -196,7 +196,7 @@ TOP_LATE_ORFS = $(MAKE) --no-print-directory -C $(TOP_LATE_BUILD) \
   TOP_PART_SLOW_LIB=$(TOP_PART_ROUTED_VIEWS)/ecr_partition_SS.lib \
   TOP_PART_FAST_LIB=$(TOP_PART_ROUTED_VIEWS)/ecr_partition_FF.lib \
   TOP_PART_GDS=$(TOP_PART_GDS_FILE) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) EXTRACT_EXE=$(EXTRACT_EXE) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
   -o $(TOP_LATE_RESULTS)/1_2_yosys.v -o $(TOP_LATE_RESULTS)/1_2_yosys.sdc \
   -o $(TOP_LATE_RESULTS)/3_place.odb -o $(TOP_LATE_RESULTS)/3_place.sdc
@@ -263,15 +263,31 @@ TOP_CORNER_LIBS = \
 TOP_REPORT_DB      ?= $(TOP_ROUTED)
 TOP_REPORT_WIRES   ?= routed
 TOP_ROUTE_REPORTS  ?= $(TOP_LATE_BUILD)/reports/$(TOP_REPORT_WIRES)
+TOP_REPORT_SPEF    := $(TOP_ROUTE_REPORTS)/$(notdir $(basename $(TOP_REPORT_DB))).spef
+
+# Routed wires are extracted once from the database's DEF, as sign-off
+# extracts them
+TOP_ROUTED_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_SRAMS:%=$(TOP_KIT)/lef/%.lef) $(TOP_PART_ROUTED_VIEWS)/ecr_partition.lef
 
 .PHONY: top-route-report
 top-route-report: $(TOP_REPORT_DB)
 	@mkdir -p $(TOP_ROUTE_REPORTS)
+ifeq ($(TOP_REPORT_WIRES),routed)
+	ODB_IN=$(TOP_REPORT_DB) DEF_OUT=$(basename $(TOP_REPORT_SPEF)).def \
+	  $(PNR_RUN) $(TOP_DIR)/write_def.tcl > $(TOP_ROUTE_REPORTS)/write_def.log 2>&1 \
+	  || (tail -20 $(TOP_ROUTE_REPORTS)/write_def.log; exit 1)
+	EXTRACT_LEFS="$(TOP_ROUTED_LEFS)" EXTRACT_KIT=$(TOP_KIT) EXTRACT_DEF=$(basename $(TOP_REPORT_SPEF)).def \
+	  EXTRACT_SPEF=$(TOP_REPORT_SPEF) $(EXTRACT_RUN) $(PROJECT_ROOT)/flow/common/extract.tcl \
+	  > $(TOP_ROUTE_REPORTS)/extract.log 2>&1 || (tail -20 $(TOP_ROUTE_REPORTS)/extract.log; exit 1)
+	rm -f $(basename $(TOP_REPORT_SPEF)).def
+endif
 	@$(foreach corner,SS FF,$(foreach mode,func capture shift, \
 	  echo "top-route-report: $(mode) at $(corner)"; \
 	  REPORT_CORNER=$(corner) REPORT_MODE=$(mode) REPORT_LIBS="$(call TOP_CORNER_LIBS,$(corner))" \
 	  REPORT_DB=$(TOP_REPORT_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/ecr_router/$(mode).sdc \
-	  REPORT_WIRES=$(TOP_REPORT_WIRES) REPORT_DIR=$(TOP_ROUTE_REPORTS) \
+	  REPORT_WIRES=$(TOP_REPORT_WIRES) REPORT_SPEF=$(TOP_REPORT_SPEF) REPORT_DIR=$(TOP_ROUTE_REPORTS) \
 	  $(PNR_RUN) $(TOP_DIR)/route_report.tcl > $(TOP_ROUTE_REPORTS)/$(mode)_$(corner).log 2>&1 \
 	  || (tail -20 $(TOP_ROUTE_REPORTS)/$(mode)_$(corner).log; exit 1);))
 	@grep -h 'route_report:.*\(wns\|latency_mean\|port_skew\|sram_lead\|arrival\|hold_area_pct\)' $(TOP_ROUTE_REPORTS)/*.log

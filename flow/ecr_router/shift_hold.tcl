@@ -23,8 +23,8 @@ estimate_parasitics -placement
 # one by delay buffers at the pin. The match is made at FF, where hold binds:
 # the route to the pin is long, so its wires keep about 77% of their SS delay
 # at FF against 44% for the trees, and a match at SS left partition 0 over
-# 100 ps late at FF. Phases 1 to 3 keep their own routes: only
-# their spacing from phase 0 counts, within 250 ps of the test clock period.
+# 100 ps late at FF. Phases 1 to 3 are spaced from phase 0 in the routed
+# repair, on extracted wires.
 if {$::env(SHIFT_HOLD_STEP) eq "phases"} {
   proc rising_arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
