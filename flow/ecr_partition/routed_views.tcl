@@ -6,12 +6,12 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+
+# Read the routed wires, then the constraints
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# Read the routed wires
-read_spef $::env(VIEW_SPEF)
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name ecr_partition_$::env(VIEW_CORNER) -cell_name ecr_partition $::env(VIEW_LIB)

@@ -18,24 +18,28 @@ foreach corner $corners {
   }
 }
 read_db $::env(ECO_IN)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 
-# Read the wires as sign-off extracts them
-# The make rule extracts each step's DEF in a session of its own, as
-# sign-off does, because the router's own extraction reads other wires.
+# Read the wires as sign-off extracts them, then the constraints
+# The make rule extracts each step's DEF in a session of its own, because
+# the router's own extraction reads other wires. The port budgets take their
+# reference register from the clock arrivals as the constraints are read, so
+# the wires come first, as in sign-off. Read the other way round, the budgets
+# count from a register chosen on bare pins, and port hold at FF read 3.6 ps
+# better than sign-off's.
 set platform $::env(PLATFORM_DIR)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 proc report_slack {label} {
   puts [format "eco: %s setup %.1f ps (%d ends), hold %.1f ps (%d ends)" $label \
     [sta::worst_slack -max] [sta::endpoint_violation_count max] \
     [sta::worst_slack -min] [sta::endpoint_violation_count min]]
-}
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_slack before
 
@@ -140,10 +144,13 @@ if {$::env(ECO_STEP) eq "capture"} {
   repair_timing -setup -setup_margin 2
   report_slack "after setup repair"
 } elseif {$::env(ECO_STEP) eq "port_hold"} {
-  # Repair hold on input-port ends where setup at SS covers the delay
-  # A buffer takes about 2.6 times its FF delay at SS, and 3 ps of setup are
-  # kept in hand. Every other end is left alone: a miss whose setup can't pay
-  # for the delay stays a miss.
+  # Delay input-port ends short of the hold margin, one buffer at a time
+  # Each buffer drives its end alone, so no other end's setup moves. A buffer
+  # takes about 2.6 times its FF delay at SS, at least 15 ps at FF, and 3 ps
+  # of setup are kept in hand. An end whose setup at SS can't pay for the
+  # next buffer is left as it is. The stock hold repair put 14 buffers on
+  # three ends that needed 0.5 ps, partly on shared nets, and broke setup at
+  # SS by 70 ps on a neighbour.
   set setup_slack {}
   set file [open $::env(ECO_SLACK_FILE)]
   while {[gets $file line] >= 0} {
@@ -153,33 +160,38 @@ if {$::env(ECO_STEP) eq "capture"} {
     }
   }
   close $file
-  set repaired {}
+  set margin $::env(ECO_HOLD_MARGIN)
+  set repaired 0
   set refused 0
+  set buffers {}
   foreach pin [port_ends] {
     set name [get_full_name $pin]
     set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack >= $::env(ECO_HOLD_MARGIN)} continue
-    set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
-    if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] >= 2.6 * $need + 3.0} {
-      lappend repaired $pin
-    } else {
+    if {$slack eq "" || $slack >= $margin} continue
+    set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 0.0}]
+    set added 0.0
+    set count 0
+    while {$slack < $margin && $count < 3 && $setup >= 2.6 * ($added + 15.0) + 3.0} {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name port_hold -net_name port_hold_net]
+      set before $slack
+      set slack [get_property $pin slack_min]
+      set added [expr {$added + max($slack - $before, 15.0)}]
+      incr count
+    }
+    if {$slack < $margin} {
       incr refused
-      puts [format "eco: %s needs %.1f ps of hold delay, more than setup at SS allows" $name $need]
+      puts [format "eco: %s left at %.1f ps of hold, %.1f ps of setup at SS" $name $slack $setup]
+    } else {
+      incr repaired
     }
   }
-  puts "eco: [llength $repaired] input-port ends to repair, $refused left as they are"
-  set chosen {}
-  foreach pin $repaired {
-    dict set chosen [get_full_name $pin] 1
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
   }
-  set others {}
-  foreach pin [get_pins -hierarchical */D] {
-    if {![dict exists $chosen [get_full_name $pin]]} {
-      lappend others $pin
-    }
-  }
-  set_false_path -hold -to $others
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  puts "eco: $repaired input-port ends delayed by [llength $buffers] buffers, $refused left as they are"
   report_slack "after hold repair"
 } elseif {$::env(ECO_STEP) eq "phases"} {
   # Delay phases 1 to 3 at their partition pins toward phase 0's pin

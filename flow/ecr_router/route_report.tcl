@@ -4,11 +4,10 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
 
 # Take wires from the routed layout, or estimate them
+# The wires come before the constraints, whose port budgets pick their
+# reference register from the clock arrivals as they are read.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 set corner $::env(REPORT_CORNER)
@@ -26,6 +25,9 @@ switch $::env(REPORT_WIRES) {
     estimate_parasitics -placement
   }
 }
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
