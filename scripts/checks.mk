@@ -58,16 +58,20 @@ routed-check-bad:
 # and drop, then the project's own checks of the routed block. The top's run
 # reads the partition's, so the partition goes first. One sign-off run at a
 # time, with nothing else beside it (runs/memory-r01.rst, runs/memory-r02.rst).
-SIGNOFF_SHIFT = -D variant=-shift -D power_mode=shift -D workload=test=shift --only power,ir
+# Routine runs of the shift workload judge power and drop only; a release
+# runs every check on it too (SIGNOFF_SHIFT_FULL).
+SIGNOFF_SHIFT_FULL ?= $(if $(SIGNOFF_RELEASE),1,)
+SIGNOFF_SHIFT = -D variant=-shift -D power_mode=shift -D workload=test=shift $(if $(SIGNOFF_SHIFT_FULL),,--only power,ir)
 # Threads of each level's run: the partition's checks took 15.2 GiB at 8, the
 # top's 46.6 GiB at 4, on a 47.2 GiB machine
 SIGNOFF_PART_CORES ?= 8
 SIGNOFF_TOP_CORES  ?= 4
-# --release applies the release bars to both full runs. A release run compares
-# its figures with runs/signoff.csv and may not write them.
+# --release applies the release bars to both levels' main runs, which then
+# compare their figures with runs/signoff.csv and may not write them. The
+# shift workload's runs write theirs in every case.
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS = $(if $(SIGNOFF_RELEASE),$(SIGNOFF_RELEASE),--record)
-SIGNOFF_SHIFT_FLAGS = $(if $(SIGNOFF_RELEASE),,--record)
+SIGNOFF_SHIFT_FLAGS = --record
 # Memory and swap that the top's run needs at SIGNOFF_TOP_CORES threads: the
 # mutant check's two 16-17 GB proof builds and the command's own 14.7 GB
 # process met, beside the other checks, at more than the machine's memory
@@ -90,8 +94,17 @@ signoff-memory:
 	    if (gib < need) { printf "signoff-memory: %.1f GiB of memory and swap, the top needs %d\n", gib, need; exit 1 } \
 	    printf "signoff-memory: %.1f GiB of memory and swap, at least %d\n", gib, need }' /proc/meminfo
 
+# Compares the locked limits before any run; a release stops unless the
+# comparison passed, so that both levels' lock checks compare them too
+.PHONY: signoff-lock
+signoff-lock:
+	@mkdir -p build
+	signoff lock | tee build/signoff_lock.txt
+	$(if $(SIGNOFF_RELEASE),@grep -q '^LOCK PASS' build/signoff_lock.txt \
+	  || (echo "signoff-lock: a release must compare the locked limits; put them where the command finds them"; exit 1))
+
 .PHONY: signoff signoff-partition signoff-top
-signoff-partition: signoff-layouts
+signoff-partition: signoff-lock signoff-layouts
 	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_PART_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_PART_CORES) $(SIGNOFF_SHIFT_FLAGS)
 
