@@ -48,12 +48,24 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW)/bus_column.tcl
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
-export POST_GLOBAL_PLACE_TCL  = $(COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(COMMON)/global_place_hooks.tcl
 export SCAN_CHAINS            = 8
 export SCAN_LISTING           = $(PART_BUILD)/scan_chains.txt
 export PRE_RESIZE_TCL         = $(COMMON)/port_ties.tcl
 export POST_RESIZE_TCL        = $(PART_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PART_FLOW)/place_report.tcl
+
+# Spare cells
+# A cluster at the centre of every 14 um square that holds logic, clear of the
+# SRAM halos: about 1.2% of the cell area, since the routed partition may fill
+# its core to 62% at most and filled 61.1% without spares.
+export SPARE_CELLS       = INVx2_ASAP7_75t_R:2 INVx4_ASAP7_75t_L:1 BUFx4f_ASAP7_75t_L:1 \
+  NAND2x1_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:2 \
+  AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1
+export SPARE_TIE         = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH       = 14
+export SPARE_MARGIN      = 2.16
+export SPARE_MIN_DENSITY = 0.2
 
 # Routing layers
 # Signals stay on M1 to M6, and the top joins the M6 supply pins from M7.
