@@ -11,7 +11,7 @@ help:
 	@echo "Routing:   partition-cts partition-route partition-final partition-route-report partition-routed-views"
 	@echo "           top-cts top-grt top-route top-final top-route-report"
 	@echo "Routed:    routed-check routed-check-bad flat-timing flat-timing-bad"
-	@echo "           memory-test memory-test-bad scan-shift-final"
+	@echo "           memory-test memory-test-bad scan-shift-final spare-list spare-list-bad"
 	@echo "Sign-off:  signoff signoff-partition signoff-top signoff-layouts signoff-memory"
 	@echo "           scan-toggle scan-toggle-bad partition-signoff-layout partition-routed-image"
 	@echo "Hand-off:  handoff handoff-bad"
@@ -27,6 +27,7 @@ include flow/ecr_router/rules.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 include tests/bist/bist.mk
 
 # Unit benches and the system testbench
