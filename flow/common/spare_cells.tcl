@@ -88,27 +88,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Index the rows by height
-set row_list {}
+# Index the row segments by height
+array unset ::spare_rows
+set row_height 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend row_list [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$box dy] [[$row getSite] getWidth]]
+  lappend ::spare_rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  set row_height [$box dy]
 }
-set row_list [lsort -integer -index 0 $row_list]
+set ::spare_row_base [$core yMin]
 
-# Find a row segment that holds the cluster nearest a point, or none
-proc ::spare_row {row_list x y width} {
+# Find the row segment nearest a point that holds the cluster, or none
+proc ::spare_row {x y width height} {
   set best ""
   set best_distance ""
-  foreach entry $row_list {
-    lassign $entry row_y row_left row_right orient height site
+  set base [expr {$::spare_row_base + (($y - $::spare_row_base) / $height) * $height}]
+  for {set step -3} {$step <= 3} {incr step} {
+    set row_y [expr {$base + $step * $height}]
+    if {![info exists ::spare_rows($row_y)]} continue
     set distance [expr {abs($row_y + $height / 2 - $y)}]
     if {$distance > 2 * $height} continue
-    set start [expr {$row_left + (($x - $width / 2 - $row_left) / $site) * $site}]
-    if {$start < $row_left || $start + $width > $row_right} continue
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best [list $start $row_y $orient $height]
-      set best_distance $distance
+    foreach segment $::spare_rows($row_y) {
+      lassign $segment row_left row_right orient site
+      set start [expr {$row_left + (($x - $width / 2 - $row_left) / $site) * $site}]
+      if {$start < $row_left || $start + $width > $row_right} continue
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best [list $start $row_y $orient]
+        set best_distance $distance
+      }
     }
   }
   return $best
@@ -126,22 +133,29 @@ for {set row_index 0} {$row_index < $rows_of_grid} {incr row_index} {
     set x [expr {[$core xMin] + $column * $pitch + $pitch / 2}]
     set y [expr {[$core yMin] + $row_index * $pitch + $pitch / 2}]
 
-    # Slide the cluster along the row, within its square, off any keep-out
+    # Slide the cluster along its row within the square, off any keep-out,
+    # then try the square's other rows, nearest first
     set spot ""
-    set reach [expr {($pitch - $cluster_width) / 2}]
-    for {set offset 0} {$offset <= $reach && $spot eq ""} {incr offset $slide_step} {
-      foreach shift [lsort -unique [list $offset [expr {-$offset}]]] {
-        set candidate [spare_row $row_list [expr {$x + $shift}] $y $cluster_width]
-        if {$candidate eq ""} continue
-        lassign $candidate start row_y orient height
-        if {[spare_clear $keepouts $start $row_y [expr {$start + $cluster_width}] [expr {$row_y + $height}]]} {
-          set spot $candidate
-          break
+    set reach_x [expr {($pitch - $cluster_width) / 2}]
+    set reach_y [expr {($pitch - $row_height) / 2}]
+    for {set offset_y 0} {$offset_y <= $reach_y && $spot eq ""} {incr offset_y $slide_step} {
+      foreach shift_y [lsort -unique [list $offset_y [expr {-$offset_y}]]] {
+        for {set offset 0} {$offset <= $reach_x && $spot eq ""} {incr offset $slide_step} {
+          foreach shift [lsort -unique [list $offset [expr {-$offset}]]] {
+            set candidate [spare_row [expr {$x + $shift}] [expr {$y + $shift_y}] $cluster_width $row_height]
+            if {$candidate eq ""} continue
+            lassign $candidate start row_y orient
+            if {[spare_clear $keepouts $start $row_y [expr {$start + $cluster_width}] [expr {$row_y + $row_height}]]} {
+              set spot $candidate
+              break
+            }
+          }
         }
+        if {$spot ne ""} break
       }
     }
     if {$spot eq ""} continue
-    lassign $spot start row_y orient height
+    lassign $spot start row_y orient
 
     # Create the tie net and the cells, side by side in the row
     set prefix [format "spare_c%03d" $clusters]

@@ -47,10 +47,23 @@ export SCAN_LISTING    = $(TOP_BUILD)/scan_chains.txt
 
 # Placement
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_hooks.tcl
 export POST_RESIZE_TCL       = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_finish.tcl
 export TNS_END_PERCENT       = 100
+
+# Spare cells
+# The partition's cluster, on an 18 um grid over the strip and the bus edge
+# columns, and kept out of the channels by their blockages. The strip's
+# ingress slices and the edge columns' bus flops are sparse, so a square
+# counts as logic from 1% of its area in cells up.
+export SPARE_CELLS       = INVx2_ASAP7_75t_R:2 INVx4_ASAP7_75t_L:1 BUFx4f_ASAP7_75t_L:1 \
+  NAND2x1_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:2 \
+  AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1
+export SPARE_TIE         = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH       = 18
+export SPARE_MARGIN      = 2
+export SPARE_MIN_DENSITY = 0.01
 
 # Corners and margins from the clock tree on
 # Placement was closed at the slow corner alone and must not change, so the

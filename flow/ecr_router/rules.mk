@@ -103,7 +103,8 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_DIR)/pdn.tcl $(TOP_BUILD)/floorplan.stamp
 	rm -f $(TOP_RESULTS)/2_4_* $(TOP_RESULTS)/2_floorplan.* $(TOP_RESULTS)/3_*
 	@touch $@
 
-$(TOP_BUILD)/place.stamp: $(TOP_DIR)/place_repair.tcl $(TOP_DIR)/place_finish.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(TOP_BUILD)/pdn.stamp
+$(TOP_BUILD)/place.stamp: $(TOP_DIR)/place_repair.tcl $(TOP_DIR)/place_finish.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
+    $(PROJECT_ROOT)/flow/common/spare_cells.tcl $(PROJECT_ROOT)/flow/common/global_place_hooks.tcl $(TOP_BUILD)/pdn.stamp
 	rm -f $(TOP_RESULTS)/3_*
 	@touch $@
 
