@@ -217,6 +217,132 @@ The final partition holds 6,432 ``INVxp33``, 976 ``NOR2xp67``, 247
 sign-off check passes with them at both levels, the layout checks included
 (drc, lvs, electrical, routing), so they are left in.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare cells in their base layers, so that a logic fix can
+be made by changing metal alone. The same step adds them at both levels,
+right after global placement and the scan stitch, and each level's flow
+settings give the cell mix, the grid pitch, the margin kept from macros and
+blockages, and the least cell area that marks a grid square as logic.
+
+The spares come in clusters of twelve cells and one tie cell:
+
+==============  ====  =====  ===============================================
+Cell            Vt    Count  Typical use in a fix
+==============  ====  =====  ===============================================
+``INVx2``       RVT   2      an inversion, or the select of a mux
+``INVx4``       LVT   1      a stronger inversion on a path short of setup
+``BUFx4f``      LVT   1      a repeater, or a buffer on a path short of setup
+``NAND2x1``     RVT   2      a gate, or an inverter with both inputs joined
+``NAND2x2``     RVT   1      a gate with a larger load
+``NOR2x1``      RVT   2      a gate, or an inverter with both inputs joined
+``AOI22x1``     RVT   1      an AND-OR term, or a NAND2 with one pair low
+``OAI22x1``     RVT   1      an OR-AND term, or a NAND2 with one input of each
+                             pair low
+``AO22x1``      RVT   1      a 2:1 mux, with an ``INVx2`` on the select
+``TIELOx1``     RVT   1      holds every input of the cluster low
+==============  ====  =====  ===============================================
+
+The kit has no mux cell, so the mux is an ``AO22x1`` and an inverter. Every
+cell in the mix reduces to a smaller function with its spare inputs low or
+joined, so a cluster needs no high tie. The Vt of a spare can't change in a
+metal-only fix, because it is drawn in the base layers. The logic cells are
+RVT, because a spare leaks for the life of the chip and most fixes correct
+logic rather than speed, and no spare adds to the SLVT share. The two
+drivers are LVT, for a fix on a path that is short of setup. None of the barred
+cells (``*xp*``, ``*x1p*``) is used.
+
+The block has no spare flops. The timer reports a flop whose clock is tied
+as an unclocked register, so sign-off's constrained check, which needs a
+clean ``check_setup``, fails on it, and so does the flat timing check, which
+allows no unclocked flop in shift mode. The floorplan check also fails any
+plain flop that is not on a chain. A flop clocked from the tree instead
+would be a sink of the tree and draw clock power, and a dont_touch flop on a
+clock net stops the tree builder. A fix that needs a register therefore
+needs new base layers.
+
+A cluster is placed at the centre of every grid square whose placed cells
+cover at least the given share of the square. Where the centre meets a
+macro's halo or a blockage, the cluster moves along its row and then to the
+square's other rows, nearest first, and a square with no clear row gets
+none. In the partition the clusters cover the top-k units, the bus column
+and the south band of pass 2 logic, gather staging and port registers, and
+none stands over the SRAMs or in their pin channels. In the top they cover
+the strip, including the band between the SRAMs and the partitions, and the
+bus edge columns. The channels between the partitions are kept clear by
+their blockages.
+
+=========  =====  ========  ========  =====  ===========  ======================
+Level      Pitch  Min area  Clusters  Cells  Area (um2)   Share of cell area
+=========  =====  ========  ========  =====  ===========  ======================
+partition  14 um  20%       92        1,104  118.0        1.2%
+top        18 um  1%        105       1,260  134.7        2.3%
+=========  =====  ========  ========  =====  ===========  ======================
+
+The area includes the ties, and each share is of the level's cell area at
+global placement. The partition takes about 1.2% because its routed
+utilization may reach 62% and stood at 61.1% without spares (run part-r04).
+With them it is 61.6% (run spare-r01). The top has no such bar, and its sparse strip takes
+about 2%. Over the routed block the spares are 1.3% of the cell area.
+
+Every input of a spare is on its cluster's tie net and every output is
+open. The cells and the tie nets are dont_touch, so timing repair, resizing
+and buffer removal leave them alone. A cluster's cells are named
+``spare_cNNN_CELL_K`` (for example ``spare_c017_NAND2x1_1``), its tie
+``spare_cNNN_tie`` and its tie net ``spare_cNNN_low``.
+
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+``make spare-list`` writes the free spares and ties of each routed level
+to ``build/ecr_partition/spare_cells.csv`` and
+``build/ecr_router/spare_cells.csv``, one line a cell with its instance,
+master, location in um and orientation. A spare whose inputs have left its
+tie or whose output drives a net is in use and is left off the list. The
+target fails when a level has no free spare or its database is missing, and
+``make spare-list-bad`` shows both failures.
+
+To make a fix in metal, work on the level's routed database as follows.
+
+1. For each new gate, take the nearest free spare of a suitable master from
+   the list, measured from the pins that the gate will join. Every grid
+   square that holds logic has a cluster, so the nearest is seldom more than
+   a pitch away.
+2. Clear dont_touch on the spare and on its tie net, since the database
+   refuses to connect or disconnect either while it is set.
+3. Disconnect the inputs that the fix uses from the tie net, and connect
+   them and the output to the fix's nets. Inputs that the function does not
+   need stay on the tie, or are joined to a used input. The tie cell stays
+   in place even when its net has no load left.
+4. Set dont_touch again on the tie net and on the remaining spares.
+5. Reroute only the changed nets: an incremental global route around the
+   edit, with the wires of every changed net removed, then detailed routing.
+   No placement step may run, so that no cell moves.
+6. Compare the result with the start database in sign-off's frozen check,
+   keeping ``base_layers``, ``pins`` and ``outline``.
+
+A fix may change these layers, and all others must stay as they are.
+
+=========  ==================================  ===================================
+Level      May change                          Must stay
+=========  ==================================  ===================================
+partition  signal wires on M2 to M6, and vias  the base layers, M1, the M1 and M2
+           V1 to V5                            rails, the M5 and M6 straps and the
+                                               M6 supply pins
+top        signal wires on M2 to M7, and vias  the base layers, M1, the M1 and M2
+           V1 to V6                            rails, the M5 to M7 straps, M8 and
+                                               M9, and the partitions' layout
+=========  ==================================  ===================================
+
+The base layers are everything up to the cells' contacts. In ASAP7 the
+cells also draw their wiring and pins on M1, so M1 stays too, and a spare
+is reached through V1 from M2, the lowest routing layer at both levels. The
+partition is one layout placed four times, so a fix in it changes all four
+instances and must keep its pins and abstract as they are. Each level uses
+only its own spares. The partition's lie inside its layout, which the top
+sees as an abstract and crosses on M7 alone.
+
 Clocks and modes
 ----------------
 
