@@ -186,9 +186,9 @@ for {set row_index 0} {$row_index < $rows_of_grid} {incr row_index} {
       $inst setPlacementStatus PLACED
       lappend created $inst
       incr cell_x [$master getWidth]
+      set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
 
       # Tie every signal input low and leave the outputs open
-      set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
       if {$master eq $tie_master} {
         [$inst findITerm $tie_pin] connect $tie_net
         continue
