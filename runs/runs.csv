@@ -40,3 +40,5 @@ top-r05,beafda4,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"sign-off PASS (29 chec
 release-r01,9cf6486,partition,routing,32.7,0.0,4.1,0,0,63828,9820.1,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of part-r04; SIGNOFF PASS 28 checks (lock compared in the top's run), record 15 of 15, 30.8 min at 8 threads, 24.8 GiB machine peak, no swap"
 release-r01,9cf6486,top,routing,21.4,0.0,0.2,,0,44193,6407.2,"make signoff with the release bars from a clean clone; routed DEF byte for byte that of top-r05; SIGNOFF PASS 30 checks, record 16 of 16, mutants 90% / 70%, 88.9 min at 4 threads, 36.3 GiB machine peak, no swap; shift variants pass power and ir; own checks pass (scan-toggle, routed-check, flat-timing, memory-test, scan-shift-final)"
 bench-r01,1f02c86,both,function,,,,,,,,"sign-off's function checks (lock, design, bench, coverage, mutants, gatesim) on the strengthened testbench: partition mutants 93.3% / 85% (90% / 80% at release-r01), top 90% / 70%; bench and gatesim pass at both levels; layouts untouched"
+spare-r01,7d0b185,partition,routing,24.9,0.0,8.2,,0,65239,9964.3,"spare cells: 92 clusters, 1,104 cells and 92 ties (118.0 um2, 1.24%), all free after routing; util 61.6% (61.1% without); route report setup +18.0 ps SS (+38.9 without), hold +6.9 ps FF; hold cells 2.13%; SLVT 4.3%; sign-off design, placement, routing, electrical, lvs, equiv and slack pass; clocks and constrained not judged"
+spare-r01,7d0b185,top,routing,9.8,0.0,3.6,,0,45525,6537.3,"spare cells: 105 clusters, 1,260 cells and 105 ties (134.7 um2, 2.33%), all free after routing; util 78.6%; route report setup +12.1 ps SS (capture), hold +3.2 ps FF (capture, ing_data[96]); hold cells 7.81% top, 2.93% block; SLVT 4.30% block; sign-off slack, design, placement, lvs and equiv pass; routing, electrical, clocks, constrained and drc not run"
