@@ -37,29 +37,26 @@ routed databases still on its tie, with its output open and dont_touch set.
 Route reports
 -------------
 
-Slack in ps, from ``make partition-route-report top-route-report``.
+Slack in ps, from ``make partition-route-report top-route-report``. These
+reports read the router's own extraction, as before run extract-r01.
 
-======================================  ==============  ==============
-Figure                                  without spares  with spares
-======================================  ==============  ==============
-partition setup, SS / TT / FF           38.9 / 147.0 /  18.0 / 123.9 /
-                                        202.1           192.4
-partition hold, SS / TT / FF            15.3 / 9.6 /    17.0 / 15.2 /
-                                        2.2             6.9
-partition cells                         63,828          65,239
-partition cell area (um2)               9,820.1         9,964.3
-partition utilization                   61.1%           61.6%
-top setup at SS, func / capture / shift 14.2 / 14.2 /   12.6 / 12.1 /
-                                        83.6            74.3
-top hold at FF, func / capture / shift  9.7 / 9.7 /     6.5 / 3.2 /
-                                        9.7             9.7
-top cells                               44,193          45,525
-top cell area (um2)                     6,407.2         6,537.3
-top utilization                         78.6%           78.6%
-hold cells, top's own / block           7.21% / 2.81%   7.81% / 2.93%
-hold cells, partition                   2.09%           2.13%
-SLVT share of the block                 5.18%           4.30%
-======================================  ==============  ==============
+=========================================  ======================  ======================
+Figure                                     without spares          with spares
+=========================================  ======================  ======================
+partition setup, SS / TT / FF              38.9 / 147.0 / 202.1    18.0 / 123.9 / 192.4
+partition hold, SS / TT / FF               15.3 / 9.6 / 2.2        17.0 / 15.2 / 6.9
+partition cells                            63,828                  65,239
+partition cell area (um2)                  9,820.1                 9,964.3
+partition utilization                      61.1%                   61.6%
+top setup at SS, func / capture / shift    14.2 / 14.2 / 83.6      12.6 / 12.1 / 74.3
+top hold at FF, func / capture / shift     9.7 / 9.7 / 9.7         6.5 / 3.2 / 9.7
+top cells                                  44,193                  45,525
+top cell area (um2)                        6,407.2                 6,537.3
+top utilization                            78.6%                   78.6%
+hold cells, top's own / block              7.21% / 2.81%           7.81% / 2.93%
+hold cells, partition                      2.09%                   2.13%
+SLVT share of the block                    5.18%                   4.30%
+=========================================  ======================  ======================
 
 ``make routed-check`` passed on both builds. The partition's worst setup
 path at SS is now inside a top-k unit (``held_score``), where the clusters
