@@ -7,8 +7,10 @@ block is a top level with four instances of the hardened partition
 SRAMs, and it is handed over as one layout. The ports, formats and registers
 are given in *Interface of the expert-choice router*.
 
-Every layout figure on this page comes from the run named beside it, part-r04
-for the partition and top-r05 for the top. Both levels are signed off.
+Every layout figure on this page comes from the run named beside it. Runs
+part-r04 and top-r05 are the layouts of release 1.0, and part-r05 and top-r06
+those of the revision after it, with spare cells and balanced shift phases.
+Both pairs are signed off.
 
 Hand-off views
 --------------
@@ -140,9 +142,9 @@ their own, ahead of the registers that write the SRAMs.
 =============================================  ==================  =======
 Figure                                         Value               Run
 =============================================  ==================  =======
-top registers, mean clock latency, SS / FF     471.1 / 275.3 ps    top-r05
-partition ``core_clk`` pins, SS                196.0 to 211.2 ps   top-r05
-top SRAM clocks ahead of their writers, SS     42 to 83 ps         top-r05
+top registers, mean clock latency, SS / FF     458.7 / 266.2 ps    top-r06
+partition ``core_clk`` pins, SS                189.3 to 204.5 ps   top-r06
+top SRAM clocks ahead of their writers, SS     44 to 92 ps         top-r06
 =============================================  ==================  =======
 
 The latency is sign-off's mean, and the other two figures come from the top's
@@ -158,11 +160,13 @@ short of hold at FF.
 ``test_clk`` feeds the shift clock divider. Each of its four phases runs to its
 partition's ``shift_clk`` pin on BUFx12f repeaters, one about every 40 um.
 Phase 0 also clocks the top's registers through the core clock mux, and delay
-buffers, at that mux input or at partition 0's pin, match the two at FF. In
-top-r05 phase 0 spread over 43.2 ps at SS and 40.6 ps at FF, phases 1 to 3
-over 28.4 and 22.6 ps, and each phase followed the one before by 2,277 to
-2,652 ps at SS and 2,380 to 2,593 ps at FF (mean arrivals), against the
-specification's 2.5 ns within 250 ps.
+buffers, at that mux input or at partition 0's pin, match the two at FF.
+Delay buffers at the pins of partitions 1 to 3 bring their phases as late as
+phase 0. In top-r06 phase 0 spread over 34.9 ps at SS and 51.3 ps at FF,
+phases 1 to 3 over 31.2 and 24.8 ps, and each phase followed the one before
+by 2,470 to 2,518 ps at SS and 2,496 to 2,505 ps at FF (mean arrivals), and
+by 2,439 to 2,549 ps between the nearest and farthest flops of the two
+phases, against the specification's 2.5 ns within 250 ps.
 
 ``ring_clk`` feeds the control ring through the ring clock mux, which takes a
 leaf of the top's core tree instead while ``test_mode`` is high. The budgets
@@ -247,8 +251,8 @@ minimum budget is 0. The specification keeps the block's registers on port
 paths within 37 ps of that mean.
 
 The block meets hold on every input with the minimum of 0 in every mode and
-corner (top-r05), but by only 0.16 ps on ``act_in`` at FF in ``func`` mode, so
-leave your paths into ``act_in`` no less than the minimum.
+corner, by 4.1 ps at least (``act_in[517]`` at FF, top-r06; 0.16 ps in
+top-r05), so leave your paths into ``act_in`` no less than the minimum.
 
 Resets
 ------

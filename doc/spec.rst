@@ -420,8 +420,12 @@ afterwards.
   ``max_clock_tree_path`` of ``shift_clk`` in the partition's fast view is
   within 5 ps of the top's registers. The route to partition 0 is long, and its
   wires keep about 77% of their SS delay at FF against 44% for the trees, so a
-  match at SS left partition 0 over 100 ps late at FF. Phases 1 to 3 keep their
-  own routes, because only their spacing from phase 0 is bound.
+  match at SS left partition 0 over 100 ps late at FF. Phases 1 to 3 get
+  BUFx4f delay buffers in front of their partitions' pins in the routed
+  repair, on extracted wires, until each pin is as late as partition 0's.
+  A buffer adds about twice as much at SS as at FF, more than the long route
+  of phase 0 does, so the count is the one that leaves the smaller of the two
+  corners' misses.
 * Ring domain. In test mode the ring clock mux takes a leaf net of the core
   tree, and the ring flops hang on a tree of their own behind the mux.
 
@@ -440,12 +444,13 @@ dropped VSS by 3.5 mV in run part-r03, against the partition's limit of 2.8 mV.
 ===============================================  ======================  ========
 Figure                                           Value                   Run
 ===============================================  ======================  ========
-top registers, mean clock latency, SS / FF       471.1 / 275.3 ps        top-r05
-partition ``core_clk`` pins, SS                  196.0 to 211.2 ps       top-r05
-top SRAM clocks ahead of their writers, SS       42 to 83 ps             top-r05
-phase 0 spread at the flops, SS / FF             43.2 / 40.6 ps          top-r05
-spacing of consecutive phases, SS                2,277 to 2,652 ps       top-r05
-spacing of consecutive phases, FF                2,380 to 2,593 ps       top-r05
+top registers, mean clock latency, SS / FF       458.7 / 266.2 ps        top-r06
+partition ``core_clk`` pins, SS                  189.3 to 204.5 ps       top-r06
+top SRAM clocks ahead of their writers, SS       44 to 92 ps             top-r06
+phase 0 spread at the flops, SS / FF             34.9 / 51.3 ps          top-r06
+spacing of consecutive phases, SS, means         2,470 to 2,518 ps       top-r06
+spacing of consecutive phases, FF, means         2,496 to 2,505 ps       top-r06
+spacing of adjacent flops of two phases, SS/FF   2,439 to 2,549 ps       top-r06
 partition register latency, SS / FF              279.7 / 176.3 ps        part-r04
 partition SRAM clocks after writers, SS / FF     45 to 54 / 10 to 16 ps  part-r04
 ===============================================  ======================  ========

@@ -51,19 +51,28 @@ that SPEF.
 Before and after
 ----------------
 
-The top was rebuilt from the same placement at commit 33b3b4e (new
-extraction, constraints still read first) and again with the constraints read
-after the wires, with the partition of release 1.0 and its views written from
-the new extraction.
+The top was rebuilt from the placement of release 1.0 at commit 33b3b4e, with
+the new extraction and the constraints still read first, and once more with
+the constraints read after the wires. In that second trial the stock hold
+repair of the port-hold step, now seeing the true figures, put 14 buffers on
+three ``u_ingress`` ends that needed 0.5 ps, partly on nets that other ends
+share, and setup at SS fell to -70.3 ps on ``ing_data[54]`` into
+``u_ingress.sc_data[60]``. The step now delays an end with BUFx2 cells that
+drive that end alone, one at a time, while its setup at SS pays for 2.6 times
+at least 15 ps. The ends it can't pay for stay as they are (four ends between
++1.4 and +2.0 ps in the trial).
 
-=================================  =========================  ==============================
-Figure at FF, func mode            Release 1.0 (top-r05)      Trial with the new extraction
-=================================  =========================  ==============================
-route report, worst hold           +9.7 ps                    +5.8 ps (constraints first)
-the same layout, wires first       +0.14 ps                   +2.2 ps (``cw_tready``)
-sign-off, worst hold               +0.16 ps                   see runs/release-r02.rst
-=================================  =========================  ==============================
+==================================  ==================  ==================
+Worst slack, top                    top-r05             top-r06
+==================================  ==================  ==================
+hold at FF, route report            +9.7 ps             +4.1 ps
+hold at FF, sign-off                +0.16 ps            +4.1 ps
+setup at SS, route report           +14.2 ps            +2.4 ps
+setup at SS, sign-off               +21.4 ps            +2.5 ps
+==================================  ==================  ==================
 
-The partition's views moved by a few picoseconds with the new extraction
-(``shift_clk`` insertion at FF 202.7 to 201.0 ps, at SS 357.8 to 353.2 ps),
-and not at all with the new order.
+In top-r06 (the layout of commit 6daf21e, with spare cells and the phase
+step as well) the route report and sign-off agree within 0.1 ps in every
+mode and corner (runs/top-r06.rst). The partition's views moved by a few
+picoseconds with the new extraction (``shift_clk`` insertion at FF 202.7 to
+201.0 ps, at SS 357.8 to 353.2 ps) and not at all with the new order.

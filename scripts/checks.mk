@@ -135,3 +135,4 @@ signoff: signoff-top
 	$(MAKE) routed-check routed-check-bad
 	$(MAKE) flat-timing flat-timing-bad
 	$(MAKE) memory-test memory-test-bad scan-shift-final
+	$(MAKE) spare-list spare-list-bad

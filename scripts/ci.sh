@@ -87,6 +87,7 @@ step top-route-report $make_cmd top-route-report NUM_CORES=4
 # Router violations and slack of both routed levels, hold cells, SLVT share
 # and utilization, against signoff/pending, and the check on spoiled reports
 step routed-check $make_cmd routed-check routed-check-bad
+step spare-list $make_cmd spare-list spare-list-bad
 
 # Shift simulation, constraints and taps before routing, and equivalence of
 # the placed netlists
