@@ -165,40 +165,44 @@ half a minute.
 Results
 -------
 
-On sign-off's parasitics of runs top-r05 and part-r04 (the default inputs)
-the check passes. Each session took under 16 s and 1.9 GB with four threads.
+On sign-off's parasitics of runs top-r06 and part-r05 (the default inputs)
+the check passes. Each session took under 17 s and 1.9 GB with four threads.
 
 =======  ======  =========  ===========  =========  =========  ==========  =========
 Mode     Corner  Setup reg  Setup cross  All paths  Hold reg   Hold cross  All paths
 =======  ======  =========  ===========  =========  =========  ==========  =========
-func     SS      20.9       34.8         18.6       19.1       48.9        11.3
-func     FF      276.5      218.8        144.4      7.8        26.9        -9.5
-capture  SS      20.9       34.8         19.4       19.1       48.9        12.2
-capture  FF      276.5      218.9        144.6      7.8        26.9        -9.2
-shift    SS      1291.3     1291.3       720.8      8.1        8.1         8.1
-shift    FF      1752.2     1752.2       732.1      7.8        14.5        -5.9
+func     SS      2.4        16.5         2.4        18.2       45.3        15.3
+func     FF      264.7      235.7        143.7      7.5        31.0        7.3
+capture  SS      2.4        16.5         2.4        18.2       45.3        17.1
+capture  FF      264.7      235.6        143.6      7.5        31.0        7.3
+shift    SS      1530.1     1530.1       709.0      18.2       39.9        18.2
+shift    FF      1785.0     1785.0       727.4      7.5        33.9        7.5
 =======  ======  =========  ===========  =========  =========  ==========  =========
 
-Figures are slack in ps. The worst of all paths are port paths, which each
-level's sign-off times against its own registers' mean, where they are met.
-Inside each partition the flat hold slack at FF is 7.8 ps, against 4.1 ps in
-the partition's own sign-off (run part-r04).
+Figures are slack in ps. The worst setup path at SS lies inside the top
+(``u_merge``), as in the top's own sign-off (+2.5 ps). Inside each partition
+the flat hold slack at FF is 7.5 ps, against 8.2 ps in the partition's own
+sign-off (run part-r05).
 
-=====  ======  ===========  ===========
-Phase  Flops   SS skew      FF skew
-=====  ======  ===========  ===========
-0      21587   43.2         40.6
-1      12849   28.4         22.6
-2      12849   28.4         22.6
-3      12849   28.4         22.6
-=====  ======  ===========  ===========
+=====  ======  ===========  ===========  ==============  ==============
+Phase  Flops   SS skew      FF skew      SS latency      FF latency
+=====  ======  ===========  ===========  ==============  ==============
+0      21587   34.9         51.3         690.1           393.2
+1      12849   31.2         24.8         703.2           391.5
+2      12849   31.2         24.8         701.8           392.7
+3      12849   31.2         24.8         671.7           388.8
+=====  ======  ===========  ===========  ==============  ==============
 
-The spacings from phase 0 to 1, 1 to 2, 2 to 3 and 3 to the next phase 0 are
-2277, 2530, 2652 and 2541 ps at SS and 2380, 2519, 2593 and 2509 ps at FF.
-On phase 0 the top's flops spread over 32.0 ps and partition 0's over 28.4 ps
-at SS. Between the earliest flop of phase 1 and the latest flop of phase 0
-the spacing is 2242 ps at SS, below the 2250 ps that the check applies to the
-phases' mean arrivals.
+The spacings of the means from phase 0 to 1, 1 to 2, 2 to 3 and 3 to the next
+phase 0 are 2513, 2499, 2470 and 2518 ps at SS and 2498, 2501, 2496 and 2505 ps
+at FF. The worst pairs of flops lie 2,439 to 2,549 ps apart at SS and 2,463 to
+2,540 ps at FF. On phase 0 the top's flops spread over 24.6 ps and partition
+0's over 31.2 ps at SS.
+
+In release 1.0 (runs top-r05 and part-r04) the phases 1 to 3 came 223, 193 and
+41 ps early at SS, the spacings of the means were 2,277 to 2,652 ps, and the
+worst pair of flops of phases 0 and 1 lay 2,242 ps apart, which the check now
+fails (case ``flop-spacing``). Run phases-r01 gives the cause and the fix.
 
 An earlier trial of the top (top-r01) failed here. Phase 0 spread over 143 ps
 at SS, because partition 0's shift clock pin came about 100 ps late, and hold
