@@ -29,8 +29,9 @@ part-r05 and top-r06), with these changes:
   and a low tie in the partition (1.2% of its cell area) and 105 in the top
   (2.3%), listed with their locations from the routed databases by
   `make spare-list` (run spare-r01; specification, "Spare cells"). There are
-  no spare flops, because an unclocked flop fails sign-off's constraint check
-  and the flat timing check.
+  no spare flops, because a flop with its clock tied is an unclocked
+  register, which the timer's setup check reports and the flat timing check
+  fails.
 - The four shift phases balanced at the flops. Delay buffers at the shift
   clock pins of partitions 1 to 3 bring each phase's mean within 19 ps of
   phase 0's at SS and 5 ps at FF, where phase 1 came 223 ps early before.
@@ -52,8 +53,8 @@ Sign-off of those layouts, each with `--record`, one run at a time:
     SIGNOFF PASS ecr_router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The lock check compared the locked limits in each. The partition's shift
-workload ran in full. The top's shift workload has not yet run at these layouts. The project's own checks passed on the
-same layouts: flat timing with every phase's skew and every spacing, of the
+workload ran in full. The top's shift workload has not yet run at these
+layouts. The project's own checks passed on the same layouts: flat timing with every phase's skew and every spacing, of the
 means and of the worst flop pairs, at SS and FF; the routed check; the memory
 test of all 42 SRAMs and the shift simulation of all 40 chains on the final
 netlists; the spare-cell lists; each with its bad inputs.
