@@ -254,9 +254,10 @@ drivers are LVT, for a fix on a path that is short of setup. None of the barred
 cells (``*xp*``, ``*x1p*``) is used.
 
 The block has no spare flops. The timer reports a flop whose clock is tied
-as an unclocked register, so sign-off's constrained check, which needs a
-clean ``check_setup``, fails on it, and so does the flat timing check, which
-allows no unclocked flop in shift mode. The floorplan check also fails any
+as an unclocked register (seen on a probe flop in the placed partition).
+Sign-off's constrained check requires that nothing is unconstrained, and the
+flat timing check allows no unclocked flop in shift mode, so both would fail
+on it. Sign-off itself was not run on the probe. The floorplan check also fails any
 plain flop that is not on a chain. A flop clocked from the tree instead
 would be a sink of the tree and draw clock power, and a dont_touch flop on a
 clock net stops the tree builder. A fix that needs a register therefore
