@@ -86,5 +86,20 @@ die area                                198,274 um2         198,274 um2
 ======================================  ==================  ==================
 
 The spare cells stayed free after routing (``make spare-list``: 1,260 cells
-and 105 ties). The shift workload's figures are in runs/phases-r01.rst and
-the README.
+and 105 ties).
+
+Shift workload
+--------------
+
+The top's run with the shift workload ran every check, not power and drop
+alone, at 4 threads in 92.4 minutes::
+
+  PASS  power        5 of 5 items passed, 706 s
+  PASS  ir           2 of 2 items passed, 1136 s
+  PASS  drc          3 of 3 items passed, 5532 s
+  SIGNOFF PASS ecr_router-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its power is 59.0 mW with each partition at 12.06 mW (part-r05's shift run),
+and its static drop 0.42% on VDD and 0.41% on VSS (0.43% and 0.41% in
+top-r05). Each chain's quietest flop toggles on 0.499 to 0.501 of the shift
+pulses (``make scan-toggle``).

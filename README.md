@@ -51,10 +51,12 @@ Sign-off of those layouts, each with `--record`, one run at a time:
     SIGNOFF PASS ecr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ecr_partition-shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ecr_router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ecr_router-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The lock check compared the locked limits in each. The partition's shift
-workload ran in full. The top's shift workload has not yet run at these
-layouts. The project's own checks passed on the same layouts: flat timing with every phase's skew and every spacing, of the
+The lock check compared the locked limits in each, and both levels' shift
+workloads ran every check, so the shift workload's drop lies inside a
+SIGNOFF PASS at both levels. The project's own checks passed on the same
+layouts, the scan toggle rate among them: flat timing with every phase's skew and every spacing, of the
 means and of the worst flop pairs, at SS and FF; the routed check; the memory
 test of all 42 SRAMs and the shift simulation of all 40 chains on the final
 netlists; the spare-cell lists; each with its bad inputs.
@@ -79,7 +81,7 @@ reason from a report, a review or a failing test. None was made.
 | Port registers from the mean | within 37 ps | 20.2 ps partition, 19.2 ps top (SS) | part-r05, top-r06 |
 | Bus crossing latency | at most 7 cycles | 6 cycles, checked every cycle by the testbench | top-r06 (sign-off bench) |
 | Static drop, partition | 0.4% | 0.22% functional, 0.035% shift workload | part-r05 |
-| Static drop, top | 2.0% | 1.92% VDD, 1.86% VSS functional; shift workload not yet run at these layouts (0.43% VDD, 0.41% VSS in top-r05) | top-r06 |
+| Static drop, top | 2.0% | 1.92% VDD, 1.86% VSS functional; 0.42% VDD, 0.41% VSS shift workload | top-r06 |
 | Drop of both levels at 1.25 times the power | 3% | 2.70% VDD, 2.61% VSS functional; 0.57% / 0.56% shift (release 1.0's layouts, not measured again) | drop-r01 |
 | Hold cells | under 7% of the block's cell area | 2.96% of the block (2.13% partition, 7.98% of the top's own) | part-r05, top-r06 |
 | SLVT share | at most 28% of the block's cells | 4.3% | part-r05, top-r06 |
@@ -88,7 +90,7 @@ reason from a report, a review or a failing test. None was made.
 | Top die area | at most 198,500 um2 | 198,274 um2 (668.196 x 296.73 um) | top-r06 |
 | Shift phase skew at the flops, SS / FF | within 120 ps | phase 0: 34.9 / 51.3 ps; phases 1 to 3: 31.2 / 24.8 ps | `make flat-timing`, top-r06 |
 | Shift phase spacing, SS / FF | 2.5 ns within 250 ps | means 2,470 to 2,518 ps / 2,496 to 2,505 ps; worst flop pairs 2,439 to 2,549 ps / 2,463 to 2,540 ps | `make flat-timing`, top-r06 |
-| Scan data toggle rate of the shift workload | 50% on every chain | 0.500 to 0.501 of the shift pulses (each chain's quietest flop) in release 1.0; not yet measured at these layouts | `make scan-toggle`, part-r04, top-r05 |
+| Scan data toggle rate of the shift workload | 50% on every chain | 0.499 to 0.501 of the shift pulses (each chain's quietest flop) | `make scan-toggle`, part-r05, top-r06 |
 | Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, STATUS 0x0001 | `make memory-test`, top-r06 |
 | Shift simulation, final netlists | every chain | 40 chains, every bit checked, 0 errors | `make scan-shift-final`, top-r06 |
 | Spare cells | in the base layers, listed for a metal-only ECO | 1,104 in the partition, 1,260 in the top, all free | `make spare-list`, part-r05, top-r06 |
@@ -116,8 +118,8 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 
 ### What is open
 
-- Release 1.1: the release run from a clean clone, with the shift workload in
-  full at both levels, and CI on that commit.
+- Release 1.1: the release run from a clean clone with the release bars, and
+  CI on that commit.
 - The top's setup slack at SS is +2.5 ps (top-r06), against +21.4 ps in
   release 1.0. The worst path runs between two registers of `u_merge`
   through buffers that the routed capture repair added for hold, which now
