@@ -45,3 +45,6 @@ spare-r01,7d0b185,top,routing,9.8,0.0,3.6,,0,45525,6537.3,"spare cells: 105 clus
 extract-r01,7a113f9,top,routing,10.6,0.0,1.4,,0,,,"trial rebuilds of the top from release 1.0's placement: the router's own extraction read 132.9 pF against sign-off's 121.7 pF, and constraints read before the wires chose the port budgets' reference register on bare pins; act_in[171] hold at FF +5.5 ps (own SPEF) against +0.14 ps (sign-off's SPEF); the stock port-hold repair then broke SS setup by 70 ps (-70.3 ps), mended by one-buffer-a-time delays; figures of the last trial"
 part-r05,6daf21e,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"sign-off PASS (28 checks, lock compared) with --record at 8 threads in 26.7 min; shift workload in full SIGNOFF PASS (28 checks) in 32.0 min; spare cells 92 clusters (1,104 cells, 92 ties, 1.24%); util 61.6%; hold cells 2.13%; clock slew 25.7 ps TT; power 54.6 mW functional, 12.1 mW shift; drop 0.22% / 0.035%; routed wires extracted as sign-off does"
 top-r06,6daf21e,top,routing,2.5,0.0,4.1,,0,45528,6550.3,"sign-off PASS (29 checks, lock compared) with --record at 4 threads in 95.6 min; route report equals sign-off within 0.1 ps in every mode and corner; spare cells 105 clusters (1,260 cells, 105 ties, 2.33%); shift phases balanced at the pins of partitions 1 to 3 (10, 9 and 1 BUFx4f): phase means within 19 ps of phase 0 at SS, 5 ps at FF, flop pairs 2,439-2,549 ps; hold cells 7.98% top, 2.96% block; SLVT 4.3%; power 269.7 mW; drop 1.92% VDD / 1.86% VSS functional; mutants 90% / 70%; shift workload in full SIGNOFF PASS (29 checks) in 92.4 min, 59.0 mW, drop 0.42% / 0.41%; scan toggle 0.499-0.501"
+release-r02,e21c459,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"release 1.1: make signoff with the release bars from a clean clone, locked limits beside it; routed DEF byte for byte that of part-r05; SIGNOFF PASS 29 checks, lock compared, record 15 of 15, 28.8 min at 8 threads, 32.3 GiB machine peak, no swap; shift workload in full SIGNOFF PASS 28 checks in 27.4 min, 12.06 mW, drop 0.031% / 0.035%"
+release-r02,e21c459,top,routing,2.5,0.0,4.1,,0,45528,6550.3,"release 1.1: make signoff with the release bars from a clean clone; routed DEF byte for byte that of top-r06; SIGNOFF PASS 30 checks, lock compared, record 16 of 16, mutants 90% / 70%, 85.4 min at 4 threads, 46.6 GiB machine peak, 1.8 GiB swap; shift workload in full SIGNOFF PASS 29 checks in 89.9 min, 59.03 mW, drop 0.42% / 0.41%; own checks pass (scan-toggle, routed-check, flat-timing, memory-test, scan-shift-final, spare-list); whole call 4 h 6 min"
+drop-r02,e21c459,both,power,,,,,,,,"static drop of both levels added from release-r02's ir items (layouts of part-r05 and top-r06): functional 2.134% VDD / 2.083% VSS, 2.67% / 2.60% at 1.25 times the power; shift 0.455% / 0.446%, 0.57% / 0.56%; limit 3%; estimates (typical-only SRAM views)"
