@@ -219,8 +219,11 @@ Case              Input                                                       Mu
 Results
 -------
 
-``make handoff`` passed on the routed layouts of runs part-r04 and top-r05, in
-26 s. All views are listed in the manifest.
+``make handoff`` passed on the routed layouts of runs part-r04 and top-r05
+(release 1.0), in 26 s, and on those of part-r05 and top-r06 (release 1.1) in
+the clone of run release-r02, where ``make handoff handoff-bad`` took 1 min
+35 s. All views are listed in the manifest. The table gives release 1.1's
+figures; where release 1.0's differ, they follow in brackets.
 
 ==========================  ===========================  ===========================
 Figure                      ``ecr_partition``            ``ecr_router``
@@ -231,10 +234,10 @@ pins                        1,613 (569 S, 521 W, 521 E,  2,069 (1,027 S, 521 W,
 chains                      8, 1,606 or 1,607 cells      40, of which 8 in the top
                                                          with 1,091 or 1,092 cells
 scan cells in the netlist   12,849, all on chains        8,734, all on chains
-nets in the SPEF            65,739                       51,801
+nets in the SPEF            66,046 (65,739)              50,625 (51,801)
 model timing groups         3,093 on each clock, at
                             every corner
-GDS                                                      190,697,554 bytes,
+GDS                                                      190,606,862 bytes (190,697,554),
                                                          ``ecr_partition`` placed 4
                                                          times
 ==========================  ===========================  ===========================

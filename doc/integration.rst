@@ -9,8 +9,9 @@ are given in *Interface of the expert-choice router*.
 
 Every layout figure on this page comes from the run named beside it. Runs
 part-r04 and top-r05 are the layouts of release 1.0, and part-r05 and top-r06
-those of the revision after it, with spare cells and balanced shift phases.
-Both pairs are signed off.
+those of release 1.1, with spare cells and balanced shift phases. The release
+run of release 1.1 (release-r02, commit e21c459) rebuilt them byte for byte
+and signed them off, as release-r01 did for release 1.0.
 
 Hand-off views
 --------------
@@ -399,7 +400,7 @@ The block takes its supply from bumps over its own area. They sit on a 50 um
 grid centred on the die, with the columns moved onto the nearest pair of M9
 straps, VDD and VSS alternating in both directions and VDD at the south-west
 corner, so each rail's bumps are about 70 um apart. Each bump has a 16 um
-footprint and feeds the M9 straps of its own net that cross it. In top-r05
+footprint and feeds the M9 straps of its own net that cross it. In top-r06
 there are 42 VDD and 42 VSS bumps in 14 columns and 6 rows, fed at 774 points
 a net. The feed points for your own analysis are the ``[power]`` sources of the
 top's sign-off configuration, which ``make top-ir`` writes from the layout.
@@ -427,20 +428,20 @@ power figures below are estimates (see "What is an estimate").
      - Run
    * - top, from the bumps to the partition pins and its own cells
      - 2.0%
-     - 1.92% VDD (13.5 mV), 1.87% VSS (13.1 mV)
-     - top-r05
+     - 1.92% VDD (13.4 mV), 1.86% VSS (13.0 mV)
+     - top-r06
    * - partition, from its M6 pins
      - 0.4%
-     - 0.23% VDD (1.64 mV), 0.22% VSS (1.54 mV)
-     - part-r04
+     - 0.22% VDD (1.53 mV), 0.22% VSS (1.54 mV)
+     - part-r05
 
-The two add to at most 2.16%, and 2.70% at 1.25 times the power. On the shift
-workload the top's drop is 0.43% and the sum 0.46% (top-r05, part-r04). The
-drop in the package, the bumps and anything above them is the chip's and comes
-on top. The block draws 271.1 mW on the functional workload and 59.2 mW on the
-shift workload at the typical corner (top-r05, with each partition at its own
-run's 54.75 and 12.11 mW, and each SRAM at least at the specification's
-figure).
+The two add to at most 2.13%, and 2.67% at 1.25 times the power (run
+drop-r02). On the shift workload the top's drop is 0.42% and the sum 0.45%
+(top-r06, part-r05). The drop in the package, the bumps and anything above
+them is the chip's and comes on top. The block draws 269.7 mW on the
+functional workload and 59.0 mW on the shift workload at the typical corner
+(top-r06, with each partition at its own run's 54.56 and 12.06 mW, and each
+SRAM at least at the specification's figure).
 
 What is an estimate
 -------------------
@@ -461,7 +462,7 @@ views.
 What is open
 ------------
 
-* Both levels are signed off (part-r04, top-r05), and release 1.0 is not
-  declared yet. The hold margin on ``act_in`` at FF is thin (see "Port
-  budgets").
+* Release 1.1 is signed off (release-r02, layouts of part-r05 and top-r06).
+  The hold margin on ``act_in`` at FF is thin (+4.1 ps, see "Port budgets"),
+  and so is the top's setup margin at SS (+2.5 ps).
 * The hand-off holds no abstract or timing model of the whole block.
