@@ -6,6 +6,8 @@ EQUIV_JOB      = python3 $(PROJECT_ROOT)/tools/equiv_job.py
 EQUIV_WALL    ?= 1200
 EQUIV_TIMEOUT  = $(shell echo $$(( $(EQUIV_WALL) + 120 )))
 EQUIV_THREADS ?= $(NUM_CORES)
+# Cells without logic that the netlist leaves out
+EQUIV_REMOVE_CELLS ?= TAPCELL_ASAP7_75t_R
 
 # Write the placed netlist without the scan outputs, the reference and the job.
 # $(1) level, $(2) top, $(3) placed database, $(4) RTL, $(5) libraries,
@@ -16,7 +18,7 @@ define EQUIV_PREPARE
 	@mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/out
 	@echo "equiv-$(1): writing the netlist of $(3)"
 	@$(EQUIV_JOB) netlist --out $(EQUIV_DIR)/$(1)/write_netlist.tcl --db $(realpath $(3)) \
-	  --netlist $(EQUIV_DIR)/$(1)/in/net.v --drop-port scan_out --remove-cell TAPCELL_ASAP7_75t_R
+	  --netlist $(EQUIV_DIR)/$(1)/in/net.v --drop-port scan_out $(addprefix --remove-cell ,$(EQUIV_REMOVE_CELLS))
 	@$(PNR_RUN) $(EQUIV_DIR)/$(1)/write_netlist.tcl > $(EQUIV_DIR)/$(1)/out/netlist.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/$(1)/out/netlist.log; exit 1)
 	@grep '^equiv_netlist' $(EQUIV_DIR)/$(1)/out/netlist.log
