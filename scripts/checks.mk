@@ -1,8 +1,9 @@
 # Own checks of the routed levels
 
 PART_ROUTE_DRC := $(PART_BUILD)/orfs/reports/asap7/ecr_partition/base/5_route_drc.rpt
-TOP_ROUTE_DRC  := $(foreach step,capture setup port_hold phases shift,\
-  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(step)_drc.rpt)
+TOP_ROUTE_RUNS := capture setupslow port_holdfast_capture port_holdfast_func phasesfast shiftfast shiftslow
+TOP_ROUTE_DRC  := $(foreach run,$(TOP_ROUTE_RUNS),\
+  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(run)_drc.rpt)
 ROUTED_CHECK = python3 $(PROJECT_ROOT)/scripts/routed_check.py
 
 # Slack of every report session, router violations, hold cells, SLVT share
@@ -46,6 +47,10 @@ routed-check-bad:
 	spoil; printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(ROUTED_BAD)/drc.rpt; \
 	expect_failure violations "violations:drc.rpt" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
 	  --drc $(PART_ROUTE_DRC) $(ROUTED_BAD)/drc.rpt; \
+	spoil; cp $(word 3,$(TOP_ROUTE_DRC)) $(ROUTED_BAD)/earlier_drc.rpt; \
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n' >> $(ROUTED_BAD)/earlier_drc.rpt; \
+	expect_failure earlier_repair "violations:earlier_drc.rpt" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
+	  --drc $(PART_ROUTE_DRC) $(filter-out $(word 3,$(TOP_ROUTE_DRC)),$(TOP_ROUTE_DRC)) $(ROUTED_BAD)/earlier_drc.rpt; \
 	spoil; printf 'routed:partition:*:hold_wns_ps  a row that covers no miss\n' > $(ROUTED_BAD)/pending; \
 	expect_failure stale_row "covers no miss" --partition $(ROUTED_BAD)/partition --top $(ROUTED_BAD)/top \
 	  --drc $(PART_ROUTE_DRC) $(TOP_ROUTE_DRC) --pending $(ROUTED_BAD)/pending; \

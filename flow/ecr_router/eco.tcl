@@ -92,8 +92,8 @@ if {$::env(ECO_STEP) eq "port_budget"} {
   puts "eco: setup slack of $count input-port ends at SS noted in $::env(ECO_SLACK_FILE)"
   exit
 }
-report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_setup_before.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_hold_before.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_RUN)_setup_before.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_RUN)_hold_before.rpt
 
 # Bar the flow's cells, the HB hold cells too
 # At SS an HB cell takes about 3.5 times its delay at FF, a buffer about 2.6
@@ -282,7 +282,7 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_STEP)_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_RUN)_drc.rpt -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -29,11 +29,12 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_cts.odb $(TOP_LATE_DIR)/shift_hold.
 # slack noted at SS covers the delay. The shift phases are then spaced from
 # their arrivals at SS and FF, and shift mode is repaired at FF and at SS
 # last. This replaces the flow's copy of the routing stage's database.
+# Each run writes its reports under its own name, the log's.
 TOP_ECO_SPEF  = $(RESULTS_DIR)/5_4_eco.spef
 TOP_ECO_SLACK = $(RESULTS_DIR)/5_4_eco_port_setup.txt
 TOP_ECO_PHASES = $(RESULTS_DIR)/5_4_eco_phases_slow.txt
 TOP_FUNC_SDC  = $(PROJECT_ROOT)/constraints/ecr_router/func.sdc
-TOP_ECO = ECO_STEP=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$(4) ECO_DEF=$(basename $(4)).def ECO_SDC=$(5) \
+TOP_ECO = ECO_STEP=$(1) ECO_CORNER=$(2) ECO_RUN=$(1)$(2)$(6) ECO_IN=$(3) ECO_OUT=$(4) ECO_DEF=$(basename $(4)).def ECO_SDC=$(5) \
   ECO_SPEF=$(TOP_ECO_SPEF) ECO_SLACK_FILE=$(TOP_ECO_SLACK) ECO_HOLD_MARGIN=2 \
   ECO_PHASE_FILE=$(TOP_ECO_PHASES) ECO_PHASE_SLOW_RATIO=1.95 \
   $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) \
