@@ -18,12 +18,16 @@ help:
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
 	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
+	@echo "Fix:       eco-sources eco-unit eco-bench eco-mutants eco-start eco-start-bad eco-synth eco-patch eco-final"
+	@echo "           eco-masks eco-masks-bad eco-spare-check eco-spare-check-bad eco-equiv eco-equiv-bad eco-compare"
+	@echo "           eco-memory-test eco-memory-test-bad eco-scan-shift-final"
 	@echo "CI:        ci"
 	@echo "Checks:    check-floorplan check-floorplan-bad"
 
 include tools/tools.mk
 include flow/ecr_partition/rules.mk
 include flow/ecr_router/rules.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
@@ -44,6 +48,7 @@ bench:
 SIGNOFF_CORES ?= 4
 .PHONY: function-top function-partition
 function-top:
+	$(MAKE) eco-sources
 	signoff run signoff/ecr_router.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-top
 
 function-partition:

@@ -3,7 +3,7 @@
 PART_ROUTE_DRC := $(PART_BUILD)/orfs/reports/asap7/ecr_partition/base/5_route_drc.rpt
 TOP_ROUTE_RUNS := capture setupslow port_holdfast_capture port_holdfast_func phasesfast shiftfast shiftslow
 TOP_ROUTE_DRC  := $(foreach run,$(TOP_ROUTE_RUNS),\
-  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(run)_drc.rpt)
+  $(TOP_LATE_BUILD)/orfs/reports/asap7/ecr_router/base/5_4_eco_$(run)_drc.rpt) $(ECO_DRC)
 ROUTED_CHECK = python3 $(PROJECT_ROOT)/scripts/routed_check.py
 
 # Slack of every report session, router violations, hold cells, SLVT share
@@ -90,7 +90,9 @@ signoff-layouts:
 	$(MAKE) partition-place partition-views NUM_CORES=8
 	$(MAKE) partition-final partition-routed-views partition-route-report NUM_CORES=8
 	$(MAKE) top-place NUM_CORES=4
-	$(MAKE) top-final top-route-report NUM_CORES=4
+	$(MAKE) top-final NUM_CORES=4
+	$(MAKE) eco-start eco-sources eco-synth NUM_CORES=4
+	$(MAKE) eco-final top-route-report TOP_REPORT_DB=$(ECO_ROUTED) NUM_CORES=4
 
 # Stops before a run that the machine's memory and swap can't hold
 signoff-memory:
@@ -139,5 +141,6 @@ signoff: signoff-top
 	$(MAKE) scan-toggle scan-toggle-bad
 	$(MAKE) routed-check routed-check-bad
 	$(MAKE) flat-timing flat-timing-bad
-	$(MAKE) memory-test memory-test-bad scan-shift-final
-	$(MAKE) spare-list spare-list-bad
+	$(MAKE) eco-memory-test eco-memory-test-bad eco-scan-shift-final
+	$(MAKE) spare-list spare-list-bad eco-spare-check eco-spare-check-bad
+	$(MAKE) eco-start-bad eco-masks eco-masks-bad

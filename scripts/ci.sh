@@ -6,6 +6,7 @@
 cd "$(dirname "$0")/.."
 
 make_cmd=${MAKE:-make}
+ECO_ROUTED=build/ecr_router/orfs/results/asap7/ecr_router/eco/6_final.odb
 passed=0
 failed=0
 open=0
@@ -55,9 +56,11 @@ step() {
   tail -n 4 "build/ci/$name.log" | sed 's/^/    /'
 }
 
-# Function: unit benches and the testbench
+# Function: unit benches and the testbench, of release 1.1's sources and of
+# the patched copy of release 1.2, and the mutants of the fix
 step unit $make_cmd unit
 step bench $make_cmd bench
+step eco-function $make_cmd eco-unit eco-bench eco-mutants
 
 # Sign-off's function checks
 # They run alone, because the mutant proofs at the top take up to 16 GB each,
@@ -84,10 +87,18 @@ step top-check-floorplan $make_cmd top-check-floorplan
 step top-final $make_cmd top-final NUM_CORES=4
 step top-route-report $make_cmd top-route-report NUM_CORES=4
 
+# The metal-only fix of release 1.2 on the routed top: the start's checksums,
+# the patch, its GDS and the masks it changed, and the route report of the
+# patched top, which the checks below read
+step eco-start $make_cmd eco-start eco-start-bad
+step eco-final $make_cmd eco-sources eco-synth eco-final NUM_CORES=4
+step eco-masks $make_cmd eco-masks eco-masks-bad
+step eco-route-report $make_cmd top-route-report TOP_REPORT_DB=$ECO_ROUTED NUM_CORES=4
+
 # Router violations and slack of both routed levels, hold cells, SLVT share
 # and utilization, against signoff/pending, and the check on spoiled reports
 step routed-check $make_cmd routed-check routed-check-bad
-step spare-list $make_cmd spare-list spare-list-bad
+step spare-list $make_cmd spare-list spare-list-bad eco-spare-check eco-spare-check-bad
 
 # Shift simulation, constraints and taps before routing, and equivalence of
 # the placed netlists
@@ -96,6 +107,7 @@ step partition-early $make_cmd partition-early
 step top-early $make_cmd top-early
 step equiv-partition $make_cmd equiv-partition equiv-bad-partition
 step equiv-top $make_cmd equiv-top equiv-bad-top
+step equiv-eco $make_cmd eco-equiv eco-equiv-bad
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

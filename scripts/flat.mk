@@ -15,11 +15,12 @@ FLAT_CORNERS ?= SS FF
 FLAT_TIMEOUT ?= 600
 
 # Take the sign-off outputs, or the routed databases' netlists with the
-# parasitics of their route reports with FLAT_INPUTS=routed. Each session
+# parasitics of their route reports with FLAT_INPUTS=routed. The top is the
+# metal-only fix of release 1.2. Each session
 # fills in @MODE@ and @CORNER@ in a path.
 FLAT_INPUTS ?= signoff
 ifeq ($(FLAT_INPUTS),routed)
-FLAT_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/ecr_router/orfs/results/asap7/ecr_router/base/6_final.v
+FLAT_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/ecr_router/orfs/results/asap7/ecr_router/eco/6_final.v
 FLAT_TOP_SPEF     ?= $(PROJECT_ROOT)/build/ecr_router/reports/routed/6_final.spef
 FLAT_PART_NETLIST ?= $(PROJECT_ROOT)/build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.v
 FLAT_PART_SPEF    ?= $(PROJECT_ROOT)/build/ecr_partition/routed_views/ecr_partition.spef

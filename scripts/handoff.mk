@@ -12,7 +12,7 @@ HANDOFF_PARTITIONS := 4
 # Routed inputs of both levels. The listings lie where the layout settings
 # put SCAN_LISTING.
 HANDOFF_PART_FINAL   := $(PART_RESULTS)/6_final
-HANDOFF_TOP_FINAL    := $(TOP_LATE_RESULTS)/6_final
+HANDOFF_TOP_FINAL    := $(ECO_RESULTS)/6_final
 HANDOFF_PART_LEF     := $(PART_ROUTED_VIEWS)/ecr_partition.lef
 HANDOFF_PART_LIBS    := $(HANDOFF_CORNERS:%=$(PART_ROUTED_VIEWS)/ecr_partition_%.lib)
 HANDOFF_PART_LISTING := $(PART_BUILD)/scan_chains.txt

@@ -4,6 +4,8 @@ SPARE_LIST_SCRIPT := $(PROJECT_ROOT)/flow/common/spare_list.tcl
 SPARE_PART_LIST   := $(PART_BUILD)/spare_cells.csv
 SPARE_TOP_LIST    := $(TOP_LATE_BUILD)/spare_cells.csv
 
+# The top's list is of release 1.2's patched layout
+
 # $(1) database, $(2) list, $(3) log
 SPARE_LIST = SPARE_DB=$(1) SPARE_LIST=$(2) $(PNR_RUN) $(SPARE_LIST_SCRIPT) > $(3) 2>&1
 
@@ -13,7 +15,7 @@ spare-list:
 	@$(call SPARE_LIST,$(PART_ROUTED),$(SPARE_PART_LIST),$(PART_BUILD)/spare_list.log) \
 	  || (grep -h 'spare_list\|Error' $(PART_BUILD)/spare_list.log; exit 1)
 	@grep -h '^spare_list:' $(PART_BUILD)/spare_list.log
-	@$(call SPARE_LIST,$(TOP_ROUTED),$(SPARE_TOP_LIST),$(TOP_LATE_BUILD)/spare_list.log) \
+	@$(call SPARE_LIST,$(ECO_ROUTED),$(SPARE_TOP_LIST),$(TOP_LATE_BUILD)/spare_list.log) \
 	  || (grep -h 'spare_list\|Error' $(TOP_LATE_BUILD)/spare_list.log; exit 1)
 	@grep -h '^spare_list:' $(TOP_LATE_BUILD)/spare_list.log
 

@@ -17,6 +17,14 @@ synth = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/1_2_yosys.v"
 def = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.def"
 gds = "build/ecr_partition/orfs/results/asap7/ecr_partition/base/6_final.gds"
 
+# The partition of release 1.2 is release 1.1's, unchanged: the metal-only
+# fix is in the top alone
+[frozen]
+start = "build/eco/start/ecr_partition.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 keeps release 1.1's partition as it is"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ecr_partition/func.sdc"]

@@ -147,7 +147,7 @@ top-image:
 # Constraints and taps before routing
 .PHONY: top-early
 top-early: $(TOP_DEF)
-	signoff run signoff/ecr_router.toml --early $(TOP_DEF)
+	signoff run signoff/ecr_router_start.toml --early $(TOP_DEF)
 
 # Bump sources for sign-off and the drop estimate on the placed top. Each
 # partition is priced at the plan's upper density (1.4 W/mm2 of its area).

@@ -34,6 +34,15 @@ def signoff_views(toml_path, macro, root):
     config = tomllib.loads(path.read_text())
     variables = config.get("vars", {})
 
+    # Take the macros of the included files too
+    includes = config.get("include", [])
+    macros = list(config.get("macro", []))
+    for name in [includes] if isinstance(includes, str) else includes:
+        included = Path(root) / re.sub(r"\$(\w+)", lambda match: str(variables.get(match.group(1), "")), name)
+        if not included.is_file():
+            raise CheckError(f"{path}: no included file {included}")
+        macros += tomllib.loads(included.read_text()).get("macro", [])
+
     def resolve(value):
         def lookup(match):
             if match.group(1) not in variables:
@@ -41,7 +50,7 @@ def signoff_views(toml_path, macro, root):
             return str(variables[match.group(1)])
         return Path(root) / re.sub(r"\$(\w+)", lookup, value)
 
-    entries = [entry for entry in config.get("macro", []) if entry.get("name") == macro]
+    entries = [entry for entry in macros if entry.get("name") == macro]
     if len(entries) != 1:
         raise CheckError(f"{path}: {len(entries)} [[macro]] entries named {macro}")
     entry = entries[0]

@@ -1,0 +1,56 @@
+# Logic changes of release 1.2
+
+# Release 1.1 loads word 7 of the control ring with rst & (shift ? din : status).
+# For bits 9 to 15 the status term is zero, so each of those bits has only an
+# AND3 of rst, shift and ring_din. Release 1.2 loads APPLY_BUSY into bit 9 and
+# REVISION into bits 12 to 15, so each of bits 9 and 12 to 15 now takes
+# rst & mux, with mux = shift ? din : value. A spare mux feeds the AND3's B
+# input in place of ring_din, and the AND3's C input moves from shift to rst,
+# joining A. The hold buffers between the AND3 and the flop stay as they are.
+#
+# The muxes take shift and !shift from a spare buffer on ring_shift's input
+# buffer and a spare inverter after it, ahead of the two inverters and the
+# buffer that drive the AND3s' C inputs today. The path from ring_shift binds
+# in capture mode, and the start's buffers and inverters can't take the
+# muxes' load. The two are placed first, so that the buffer lies next to
+# ring_shift's input buffer.
+#
+# Each REVISION bit has its own mux, with the value input on the mux's !shift
+# input for a one and on the cluster's low tie for a zero. A later metal-only
+# fix changes a bit by moving that one input (specification, "Metal-only
+# fixes").
+#
+# Start nets, by a pin of release 1.1's routed top that they connect:
+#   input1068/Y   ring_shift from its input buffer
+#   _45547_/A     rst, the ring reset released, at the AND3 of bit 9
+#   _45547_/B     ring_din[9]; _45550_ to _45553_ are the AND3s of bits 12 to 15
+#   u_control_ring.apply_request$_DFFE_PP_/QN and apply_pending's QN, which
+#   hold the complements of the two handshake flags
+#
+# Each gate: name, master, its inputs (pin:INST/PIN for the net on a start
+# pin, as the start has it; gate:NAME for the output of another gate of the
+# fix; tie to stay on the cluster's tie), then the start pins that its output
+# drives in place of their present nets.
+
+set eco_gates {
+  shift        BUFx4f_ASAP7_75t_L   {A pin:input1068/Y} {}
+  shift_n      INVx4_ASAP7_75t_L    {A gate:shift} {}
+  apply_busy   NAND2x1_ASAP7_75t_R  {A pin:u_control_ring.apply_request$_DFFE_PP_/QN B pin:u_control_ring.apply_pending$_DFFE_PP_/QN} {}
+  status_bit9  AO22x1_ASAP7_75t_R   {A1 gate:shift A2 pin:_45547_/B B1 gate:shift_n B2 gate:apply_busy} {_45547_/B}
+  revision_0   AOI22x1_ASAP7_75t_R  {A1 gate:shift A2 pin:_45550_/B B1 gate:shift_n B2 gate:shift_n} {}
+  revision_0_n INVx2_ASAP7_75t_R    {A gate:revision_0} {_45550_/B}
+  revision_1   OAI22x1_ASAP7_75t_R  {A1 gate:shift_n A2 pin:_45551_/B B1 gate:shift B2 tie} {}
+  revision_1_n INVx2_ASAP7_75t_R    {A gate:revision_1} {_45551_/B}
+  revision_2   AO22x1_ASAP7_75t_R   {A1 gate:shift A2 pin:_45552_/B B1 gate:shift_n B2 tie} {_45552_/B}
+  revision_3   AOI22x1_ASAP7_75t_R  {A1 gate:shift A2 pin:_45553_/B B1 gate:shift_n B2 tie} {}
+  revision_3_n INVx2_ASAP7_75t_R    {A gate:revision_3} {_45553_/B}
+}
+
+# Start pins that move to another start net: the AND3s' C inputs join rst
+set eco_rewires {
+  _45547_/C _45547_/A
+  _45550_/C _45550_/A
+  _45551_/C _45551_/A
+  _45552_/C _45552_/A
+  _45553_/C _45553_/A
+}
