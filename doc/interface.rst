@@ -206,10 +206,21 @@ same or new values in.
 
 A rising edge with ``ring_apply`` high and ``ring_shift`` low applies words 0 to
 6, which sends their values to the core as its configuration. ``ring_shift`` and
-``ring_apply`` high together count as a shift alone. An apply reaches the core
-within 8 core cycles of the ring edge that takes it. Leave at least 4 ring
-cycles between two applies, because an apply closer than that to the previous
-one may be lost.
+``ring_apply`` high together count as a shift alone. Hold ``ring_apply`` high
+for one edge per apply, because the ring samples it on every edge. Keep
+``ring_shift`` high for all eight edges of a read, because an edge without it in
+the middle of a read applies the words where they stand and reloads word 7. An
+apply reaches the core within 8 core cycles of the ring edge that takes it,
+unless it has to wait for the acknowledge of the previous apply to clear (see
+below).
+
+The ring holds one apply at a time. STATUS bit 9, APPLY_BUSY, tells you when it
+can take the next one. An apply made after you have read APPLY_BUSY as 0, with
+no apply since, is always taken, and its one-shot bits act exactly once. An
+apply made while APPLY_BUSY is 1 is lost or replaces one that is still waiting,
+so poll APPLY_BUSY between applies that follow each other closely. Releases 1.0
+and 1.1 have no APPLY_BUSY and ask instead for at least 4 ring cycles between
+two applies.
 
 ====  ============  ======  =====================================================
 Word  Name          Reset   Fields
@@ -224,11 +235,68 @@ Word  Name          Reset   Fields
 7     STATUS        0       read only, loaded on every ring edge without ``ring_shift``
 ====  ============  ======  =====================================================
 
-The STATUS word holds [0] BIST_DONE, [1] BIST_FAIL, [2] BIST_BUSY,
-[3] FRAME_ERR, [7:4] the failing partitions' memory tests, [8] the top's memory
-test, and zeros above. Values shifted into word 7 are overwritten at the next edge
-without ``ring_shift``. The core bits reach STATUS through synchronizers, so they
-lag the core by about four ring cycles.
+The STATUS word holds these fields. Values shifted into word 7 are overwritten
+at the next edge without ``ring_shift``, so a read returns the fields as they
+stood at the last edge before its first shift.
+
+=======  ==============  ===========================================================
+Bits     Field           Meaning
+=======  ==============  ===========================================================
+0        BIST_DONE       the memory test has finished
+1        BIST_FAIL       the memory test found a fault
+2        BIST_BUSY       the memory test is running
+3        FRAME_ERR       a misframed batch was seen
+7:4      PART_FAIL       the memory test failed in partition 0 to 3
+8        TOP_FAIL        the memory test failed in the top's SRAMs
+9        APPLY_BUSY      an apply is on its way to the core (see below)
+11:10    \-              zero
+15:12    REVISION        the block's metal revision
+=======  ==============  ===========================================================
+
+Bits 0 to 8 come from the core through synchronizers, so they lag the core by
+about four ring cycles. APPLY_BUSY and REVISION belong to the ring clock domain.
+
+APPLY_BUSY follows the handshake that carries an apply into the core. The ring
+edge that takes an apply raises the request to the core, or, while the core
+still acknowledges the previous apply, notes the apply as pending and raises the
+request once that acknowledge has fallen. The core takes the words when it sees
+the request, and acknowledges. The ring drops the request when the acknowledge
+arrives. APPLY_BUSY is 1 while the request is high or an apply is pending, and
+the edge that takes an apply already loads it as 1, so it reads 1 from the ring
+edge that takes the apply until the ring edge that sees the core's acknowledge
+of it. While the request is high the ring ignores a new apply, and while an
+apply is pending a new apply replaces it, so the replaced apply's one-shot bits
+never act. With APPLY_BUSY at 0 the ring takes the next apply and passes it on
+in full.
+
+At a 5 ns ring clock and a 740.7 ps core clock, after a single apply on an idle
+ring, the testbench sees the following (edges counted from the one that takes
+the apply).
+
+==============  ==============  ===================================================
+Next apply      APPLY_BUSY      Outcome
+==============  ==============  ===================================================
+edges 1 to 3    1               lost
+edge 4 or 5     0               waits for the acknowledge to clear, and is sent to
+                                the core on edge 6
+edge 6 on       0               sent at once
+==============  ==============  ===================================================
+
+While the core is held in reset with a request out, APPLY_BUSY stays 1 until
+the core has been released and has taken the words. A ring reset clears the
+request and the pending apply, so APPLY_BUSY reads 0 after it, and the core
+keeps the old or the new configuration as a whole (see Resets).
+
+REVISION is the metal revision of the block: 0 in releases 1.0 and 1.1, which
+read zeros in bits 15 to 9, and 1 in release 1.2. Each later metal-only release
+adds one. Each bit is drawn so that a metal change alone can set or clear it
+(see the specification, "Metal-only fixes"). Word 7 resets to 0, so a read that
+begins on the first edge that the ring accepts after a ring reset returns 0,
+REVISION included. Leave one edge without ``ring_shift`` before a read that
+must show the revision.
+
+APPLY_BUSY is not checked in capture mode, where the ring runs on the core
+clock.
 
 Memory test
 -----------

@@ -344,6 +344,89 @@ instances and must keep its pins and abstract as they are. Each level uses
 only its own spares. The partition's lie inside its layout, which the top
 sees as an abstract and crosses on M7 alone.
 
+Release 1.2, the first metal-only fix
+"""""""""""""""""""""""""""""""""""""
+
+Release 1.2 adds APPLY_BUSY and REVISION to the STATUS word (interface
+specification, "Control ring") by a change of metal on release 1.1's routed
+top. The partition is release 1.1's, unchanged. The flow works as follows.
+
+- ``make eco-start`` checks that the rebuilt routed databases of both levels
+  are release 1.1's by the checksums in ``eco/start.md5`` (DEF and ODB of each
+  level), and stops otherwise. It writes each level's start DEF from its
+  database for sign-off's frozen check.
+- ``make eco-sources`` applies ``eco/rtl.patch`` and the test patches to a
+  copy of the sources in ``build/eco/src``, and ``make eco-synth`` synthesizes
+  the patched RTL with the start's script and settings. Sign-off compares the
+  final netlist with this netlist and the patched RTL.
+- ``make eco-patch`` runs ``eco/patch.tcl`` on the start's routed database at
+  4 threads, with the gates and connections of ``eco/changes.tcl``. It places
+  each gate on the free spare of its master nearest to the centre of the pins
+  that the gate joins (the drivers of the nets it reads, the pins it drives
+  and the spares already picked for gates it is wired to), changes the
+  connections, removes the wires of every changed net and routes them again
+  with an incremental global route and detailed routing. No placement step
+  runs. ``make eco-final`` writes the GDS.
+
+Each changed bit of word 7 takes a mux, shift ? ring_din : value, in front
+of the AND3 that loads the bit, whose C input moves from shift to rst. The
+muxes read shift from a spare buffer on ring_shift's input buffer and !shift
+from a spare inverter after it. APPLY_BUSY is request | pending | ring_apply,
+a NAND2 of a NOR2 of the two handshake flags and a NOR2 used as an inverter on
+the ring_apply port. Each REVISION bit has its own mux, whose value input is
+on !shift for a one (bit 12) and on its cluster's low tie for a zero (bits 13
+to 15). To change a REVISION bit in a later fix, move that one input between
+!shift (net ``eco_r12_shift_n``) and the tie net of the mux's cluster, and
+raise the REVISION value by one in the same way. No gate of the start loses
+its load. The patch used 13 spares:
+
+==============  ========================  ===================  ==========================
+Gate            Spare                     Location (um)        Distance to pin centre (um)
+==============  ========================  ===================  ==========================
+shift           ``spare_c009_BUFx4f_0``   314.658, 10.395      5.4
+shift_n         ``spare_c009_INVx4_0``    314.658, 10.125      0.3
+apply_idle      ``spare_c009_NOR2x1_1``   316.818, 10.125      2.2
+apply_n         ``spare_c009_NOR2x1_0``   315.954, 10.125      12.2
+apply_busy      ``spare_c009_NAND2x1_1``  315.090, 9.855       1.6
+status_bit9     ``spare_c009_AO22x1_0``   317.925, 9.855       1.7
+revision_0      ``spare_c009_AOI22x1_0``  316.818, 10.395      2.0
+revision_0_n    ``spare_c009_INVx2_1``    314.388, 10.125      4.9
+revision_1      ``spare_c009_OAI22x1_0``  317.412, 9.855       1.9
+revision_1_n    ``spare_c009_INVx2_0``    314.334, 9.855       5.1
+revision_2      ``spare_c026_AO22x1_0``   317.925, 27.675      18.7
+revision_3      ``spare_c008_AOI22x1_0``  299.538, 10.125      18.9
+revision_3_n    ``spare_c008_INVx2_0``    296.946, 10.395      13.7
+==============  ========================  ===================  ==========================
+
+The router rerouted the 27 nets that the patch changed and no other. The
+masks that changed, from the GDS of releases 1.1 and 1.2 (``make
+eco-masks``), are M2 to M7 and V1 to V6. M1 and every layer below it, V7, M8
+and M9 are unchanged, and so are the partitions' cells (run eco-r01).
+
+Capture mode clocks the ring's word 7 from the core clock, and its path
+from ring_shift had 27 to 37 ps of setup slack at SS in release 1.1. A first
+patch ORed the status select behind each AND3 with an AO22 from the nearest
+cluster with one free, and missed setup by up to 115 ps. Taking shift and
+!shift from the start's inverters next overloaded them (-69 ps on other ring
+paths). The muxes in front of the AND3s, on a spare buffer and inverter of
+their own, left the word-7 bits 14 to 28 ps of slack and every route report
+within 0.2 ps of the start's. APPLY_BUSY takes ring_apply from the port, ahead
+of the port's two hold buffers, which would otherwise have made it the
+slowest input of bit 9.
+
+The procedure above did not foresee these points:
+
+- The start must be shown to be the released one, by the checksums of its
+  databases, before a patch is made.
+- Sign-off's frozen check counts a V1 via under M1, where the DEF draws it.
+  Each net that reaches a spare's pin therefore shows M1 changes made only of
+  VIA12s. They are listed under ``frozen.except`` with that reason, and
+  ``make eco-masks`` shows that the merged M1 mask is unchanged.
+- The frozen check refuses a start that is byte for byte the final layout,
+  so the unchanged partition's start is a DEF written from its database.
+- A fix must find its timing margin in every mode, capture mode included,
+  and keep the start's drivers within their load.
+
 Clocks and modes
 ----------------
 

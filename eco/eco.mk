@@ -191,18 +191,25 @@ eco-masks-bad:
 	else echo "eco-masks-bad: failed for another reason:"; tail -3 $(ECO_BUILD)/masks_bad/m1.log; exit 1; fi
 
 # Equivalence of the patched routed netlist and the patched RTL
-# The proof takes the start's synthesis stages as hints, since the patch
-# leaves the rest of the start's netlist as it was. A routed netlist also
-# holds fill, decap and tap cells, which carry no logic.
+# The equivalence checker found no relation between the registers of the
+# routed top and the RTL within its budget, with the start's synthesis stages
+# as hints, with the resets named, and with unset registers allowed, so
+# eco-equiv is left as it stands and sign-off's equiv and rtl checks prove the
+# patched top (eco-signoff-equiv). A routed netlist also holds fill, decap and
+# tap cells, which carry no logic.
+.PHONY: eco-signoff-equiv
+eco-signoff-equiv: eco-sources
+	signoff run signoff/ecr_router.toml --only equiv,rtl -j $(SIGNOFF_CORES) --out build/signoff/eco-equiv
 ECO_PHYSICAL_CELLS := $(foreach vt,R L SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_EQUIV_RTL = $(ECO_TOP_RTL) $(ECO_SRC)/rtl/ecr_partition.sv
+ECO_EQUIV_RESETS := --reset core_rst_n=0 --reset ring_rst_n=0 --reset test_rst_n=0 --unset-registers chosen_after_reset
 
 .PHONY: eco-equiv eco-equiv-inputs eco-equiv-bad eco-compare
 eco-equiv-inputs: EQUIV_REMOVE_CELLS = $(ECO_PHYSICAL_CELLS)
 eco-equiv-inputs: eco-sources
 	@test -f $(TOP_STAGES)/hints.lec || (echo "eco-equiv: no synthesis stages in $(TOP_STAGES), run make top-synth"; exit 1)
-	$(call EQUIV_PREPARE,eco,ecr_router,$(ECO_ROUTED),$(ECO_EQUIV_RTL),$(EQUIV_TOP_LIBS),--blackbox ecr_partition,$(EQUIV_TOP_CLOCKS) $(EQUIV_TOP_HINTS))
+	$(call EQUIV_PREPARE,eco,ecr_router,$(ECO_ROUTED),$(ECO_EQUIV_RTL),$(EQUIV_TOP_LIBS),--blackbox ecr_partition,$(EQUIV_TOP_CLOCKS) $(EQUIV_TOP_HINTS) $(ECO_EQUIV_RESETS))
 	@cp -r $(TOP_STAGES) $(EQUIV_DIR)/eco/in/stages
 
 eco-equiv: eco-equiv-inputs

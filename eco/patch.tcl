@@ -56,6 +56,11 @@ foreach {gate master inputs driven} $eco_gates {
           dict lappend joined $gate [pin_xy $other]
         }
       }
+      foreach port [[$iterm getNet] getBTerms] {
+        set box [$port getBBox]
+        dict lappend joined $gate [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      }
     } elseif {[string match gate:* $ref]} {
       dict lappend uses $gate [string range $ref 5 end]
       dict lappend uses [string range $ref 5 end] $gate
@@ -75,7 +80,7 @@ foreach {target source} $eco_rewires {
 # Pick each gate's spare
 # Rule: the free spare of the gate's master whose cell centre lies nearest,
 # in Manhattan distance, to the centre of the pins that the gate joins: the
-# drivers of the start nets that it reads, the start pins that it drives,
+# drivers or ports of the start nets that it reads, the start pins that it drives,
 # and the spares already picked for the gates of the fix that it is wired
 # to. Ties go to the first name.
 set chosen {}

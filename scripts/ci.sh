@@ -100,14 +100,15 @@ step eco-route-report $make_cmd top-route-report TOP_REPORT_DB=$ECO_ROUTED NUM_C
 step routed-check $make_cmd routed-check routed-check-bad
 step spare-list $make_cmd spare-list spare-list-bad eco-spare-check eco-spare-check-bad
 
-# Shift simulation, constraints and taps before routing, and equivalence of
-# the placed netlists
+# Shift simulation, constraints and taps before routing, equivalence of the
+# placed netlists with release 1.1's RTL, and of the patched routed top with
+# the patched RTL
 step scan-shift $make_cmd scan-shift scan-shift-bad
 step partition-early $make_cmd partition-early
 step top-early $make_cmd top-early
 step equiv-partition $make_cmd equiv-partition equiv-bad-partition
 step equiv-top $make_cmd equiv-top equiv-bad-top
-step equiv-eco $make_cmd eco-equiv eco-equiv-bad
+step equiv-eco $make_cmd eco-compare eco-signoff-equiv
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

@@ -40,16 +40,16 @@ reason = "release 1.2 changes release 1.1's routed top in metal alone, through i
 # The check counts a V1 via under M1, where the DEF draws it. A fix reaches a
 # spare's pins through V1 from M2, so every net that the patch connects shows
 # new or removed VIA12s there, and nothing else: no M1 wire of these nets
-# changed, and make eco-masks finds the merged M1 mask unchanged. _23633_ is
-# the one net outside the patch; the router moved it on M2 and M3, with one
-# of its VIA12s, to clear the spacing conflicts of its first pass.
+# changed, and make eco-masks finds the merged M1 mask unchanged. They are
+# the nets that the patch changed but _34494_ and net1068, in which the
+# check finds no change on M1.
 except = [
-  "_08636_", "_08673_", "_23633_", "net1054", "net1055", "net1056", "net1057", "net1066",
-  "net12052", "net6897",
-  "eco_r12_apply_busy", "eco_r12_revision_0", "eco_r12_revision_0_n", "eco_r12_revision_1",
-  "eco_r12_revision_1_n", "eco_r12_revision_2", "eco_r12_revision_3", "eco_r12_revision_3_n",
-  "eco_r12_shift", "eco_r12_shift_n", "eco_r12_status_bit9",
-  "spare_c008_low", "spare_c009_low", "spare_c026_low",
+  "_34493_", "net1054", "net1055", "net1056", "net1057", "net1066",
+  "net12052", "net6897", "ring_apply",
+  "eco_r12_apply_busy", "eco_r12_apply_idle", "eco_r12_apply_n", "eco_r12_revision_0",
+  "eco_r12_revision_0_n", "eco_r12_revision_1", "eco_r12_revision_1_n", "eco_r12_revision_2",
+  "eco_r12_revision_3", "eco_r12_revision_3_n", "eco_r12_shift", "eco_r12_shift_n",
+  "eco_r12_status_bit9", "spare_c008_low", "spare_c009_low", "spare_c026_low",
 ]
 
 # A metal-only fix adds, removes, resizes and moves no cell
