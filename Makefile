@@ -28,6 +28,7 @@ include tools/tools.mk
 include flow/ecr_partition/rules.mk
 include flow/ecr_router/rules.mk
 include eco/eco.mk
+include eco/mutants.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk

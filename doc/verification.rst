@@ -232,7 +232,8 @@ Choices where the specification is open
   configuration in place (the reset values or the new ones for a core reset).
 * With both streams stopped, the block is expected to take exactly four batches
   (two finished and two in the score bank).
-* STATUS bits 9 to 15 are expected to read 0.
+* STATUS bits 9 to 15 are expected to read 0 in release 1.1. Release 1.2 gives
+  them fields, which the section Release 1.2 status fields describes.
 * The specification does not say how the outputs other than ``scan_out`` behave
   in shift mode. Because they all come from registers of the top, which lie on
   chains 32 to 39, they are expected to change only on phase 0 pulses.
@@ -249,3 +250,157 @@ Not covered
 * The capture pulse after shift is given with no check of the captured values.
 * The ring-to-core transfer is swept at a few offsets in each run, with random
   jitter, not at every core cycle in one run.
+
+Release 1.2 status fields
+-------------------------
+
+Release 1.2 adds two fields to STATUS. Bit 9, APPLY_BUSY, is 1 while an apply
+is on its way to the core, and bits 15 to 12, REVISION, read 1. Bits 11 and 10
+stay at 0. The release's bench is this bench with the changes of
+``eco/tb.patch``, which ``make eco-sources`` applies after the RTL patch in its
+copy of the sources, ``build/eco/src``. You run the bench there with
+``sh build/eco/src/tests/bench/run.sh``, and the unit benches with
+``sh build/eco/src/tests/unit/run.sh`` and ``SIM_RUN`` set to the simulator
+command.
+
+Every STATUS that the bench expects now holds REVISION, so an idle block reads
+``0x1000`` where release 1.1 read ``0x0000``, and a passed memory test reads
+``0x1001``. The runs other than the status run read STATUS at least 12 ring
+edges after the last apply, with the core out of reset, and expect APPLY_BUSY
+at 0 there.
+
+The status run
+~~~~~~~~~~~~~~
+
+``+test=status`` follows every ring edge from the ports. The bench keeps its
+own copy of the eight words, loads word 7 on each edge without shift with the
+STATUS that it expects, and steps the apply handshake of the ring. It takes the
+core's acknowledge to follow the request within one ring period and to come
+back through two ring stages. At every falling edge of the ring clock the bench
+compares ``ring_dout`` with its own word 0, so every STATUS that a read shifts
+out is checked in full, APPLY_BUSY and REVISION included. The bench hands each
+apply to the scoreboard when its request rises, so every batch is checked
+against the configuration that the core should hold. The run simulates about
+50,000 ns, which takes about 3 s.
+
+=================================  ==================================================================
+Step                               What it checks
+=================================  ==================================================================
+REVISION                           STATUS reads ``0x1000``, also after ones were shifted into word 7
+APPLY_BUSY after one apply         With 0 to 7 edges without shift between an apply and a read,
+                                   APPLY_BUSY reads 0, 1, 1, 1, 0, 0, 0, 0. The edge that takes the
+                                   apply loads the value from before it
+Apply while the request is out     An apply 3 edges after the first one, behind two shifts that put
+                                   BIST_START into CONTROL, is lost. No memory test starts, and the
+                                   next batch uses the first configuration
+Apply while the acknowledge        An apply 4 edges after the first one waits, APPLY_BUSY reads 1
+clears                             while it waits, and the next batch uses its words
+Apply that replaces a waiting one  A third apply 2 edges after the waiting one replaces its words,
+                                   so the BIST_START that they held never acts
+BIST_START once                    After APPLY_BUSY has read 0, one memory test runs. BIST_DONE then
+                                   stays with BIST_BUSY at 0 for longer than a second test would take
+CLEAR_FRAME_ERR once               After APPLY_BUSY has read 0, FRAME_ERR clears, and a later
+                                   misframed batch sets it again for good
+``ring_apply`` high while          A read with ``ring_apply`` high applies nothing, although CONTROL
+shifting                           holds BIST_START
+Apply between the shifts of a      An apply after six shifts takes the words where they stand, the
+read                               STATUS that it loads ends in word 5, and the next read shows
+                                   APPLY_BUSY at 1
+Ring reset in a handshake          A ring reset 0 to 5 edges after an apply. The first access reads
+                                   the reset value ``0x0000``, the next read shows APPLY_BUSY at 0
+                                   and REVISION at 1, a batch uses the old or the new configuration
+                                   as a whole, and the next apply is taken
+Ring reset while an apply waits    The waiting apply, which holds BIST_START, is dropped
+=================================  ==================================================================
+
+The ring's unit bench, ``ecr_control_ring_tb``, follows APPLY_BUSY from
+``apply_request`` and the applies that it drives, and every read there checks
+bits 15 to 9 of the STATUS that it shifts out. It counts the applies that reach
+the core and the one-shot pulses, reads the core's configuration directly, and
+repeats the steps above at the ring's ports. The router's smoke bench expects
+``0x1001`` after its memory test.
+
+At the bench's clocks, a new apply does the following, counted in ring edges
+from a lone apply on an idle ring.
+
+================  =====================  ============================================
+Edge of the new   APPLY_BUSY before      What the new apply does
+apply             the edge
+================  =====================  ============================================
+1 to 3            1                      nothing, it is lost
+4 or 5            0                      waits for the acknowledge to clear and
+                                         reaches the core on edge 6
+after one that    1                      replaces the waiting words, which never
+waits                                    reach the core
+6 and later       0                      reaches the core at once
+================  =====================  ============================================
+
+These choices are made where the specification leaves room.
+
+* A read that starts on the edge after an apply shows APPLY_BUSY at 0, the
+  value from before the apply, because that edge loads STATUS before it takes
+  the apply.
+* The first access after a ring reset, on the third edge after the release,
+  reads STATUS at its reset value ``0x0000``. REVISION reads 1 from the next
+  edge without shift.
+
+The status run does not read APPLY_BUSY while ``core_rst_n`` is low, nor in
+capture mode, where the ring runs on the core clock and the handshake takes
+more ring edges.
+
+Mutants of the new fields
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six mutants of the new logic stand in ``eco/mutants/``, each a patch on top of
+the patched copy. ``eco/mutants.sh`` applies each one to a fresh copy of
+``build/eco/src``, builds the bench as ``tests/bench/run.sh`` does, and runs the
+status run and the ring's unit bench. It first checks that the unmutated copy
+passes both. It reports each mutant as killed or SURVIVED and exits with 1 when
+one survives or when the unmutated copy fails. When a check can't run, for
+example because a mutant does not build, it reports the mutant as not judged
+and exits with 2, so a build error never counts as a kill. ``eco/mutants.mk``
+gives the make target ``eco-mutants``, which runs the script after
+``eco-sources``.
+
+=====================  ======================================  ==================================  ======================================  ======
+Mutant                 Change                                  First error in the status run       First error in the unit bench           Result
+=====================  ======================================  ==================================  ======================================  ======
+``busy_and``           APPLY_BUSY is request and pending       APPLY_BUSY after one apply reads 0  a read while an apply waits             killed
+``busy_at_bit10``      APPLY_BUSY in bit 10, bit 9 at 0        APPLY_BUSY after one apply reads    a read while an apply waits             killed
+                                                               ``0x1400``
+``busy_inverted``      APPLY_BUSY inverted                     STATUS ``0x1200`` at power-up       STATUS ``0x1200`` after reset           killed
+``busy_pending_only``  APPLY_BUSY is pending alone             APPLY_BUSY after one apply reads 0  a read after an apply                   killed
+``busy_request_only``  APPLY_BUSY is the request alone         APPLY_BUSY reads 0 while the        a read while an apply waits             killed
+                                                               second apply waits
+``revision_two``       REVISION 2                              STATUS ``0x2000`` at power-up       STATUS ``0x2000`` after reset           killed
+=====================  ======================================  ==================================  ======================================  ======
+
+``busy_request_only`` differs from the fix only while an apply waits for the
+acknowledge to clear, so only the reads that meet that state catch it.
+
+Results
+~~~~~~~
+
+These commands were run on the files of ``eco/tb.patch`` as it stands, after
+``make eco-sources`` had applied the RTL patch and the memory test bench's
+patch with it.
+
+======================================================  =========================================================
+Command                                                 Result
+======================================================  =========================================================
+``sh build/eco/src/tests/bench/run.sh``                 22 passed, 0 failed (9 model cases and 13 runs), in
+                                                        3 min 15 s. The status run took 2.8 s
+``sh build/eco/src/tests/unit/run.sh``                  8 passed, 0 failed
+``make -f Makefile -f eco/mutants.mk eco-mutants``      the unmutated copy passes, 6 killed, 0 survived,
+                                                        exit 0, in 24 min
+``sh tests/bench/run.sh`` on release 1.1's sources      9 passed, 13 failed. Every run reads STATUS ``0x0000``
+with only ``eco/tb.patch`` applied                      at power-up where ``0x1000`` is expected, and the
+                                                        status run also reads APPLY_BUSY at 0 where its model
+                                                        expects 1
+``sh tests/unit/run.sh`` on the same copy               6 passed, 2 failed (``ecr_control_ring_tb`` with 37
+                                                        errors, ``ecr_router_smoke_tb``)
+``eco/mutants.sh`` on a temporary mutant that changes   the mutant SURVIVED, exit 1
+only a comment
+``eco/mutants.sh`` on a temporary mutant that does      the mutant is not judged, exit 2
+not build
+======================================================  =========================================================
