@@ -271,19 +271,27 @@ in full.
 
 At a 5 ns ring clock and a 740.7 ps core clock, after a single apply on an idle
 ring, the testbench sees the following (edges counted from the one that takes
-the apply).
+the apply). The middle column is the ring's own state just before the edge.
+A read shows the state at the last edge before its first shift, so a read
+that begins on edge 4 still shows 1.
 
-==============  ==============  ===================================================
-Next apply      APPLY_BUSY      Outcome
-==============  ==============  ===================================================
-edges 1 to 3    1               lost
-edge 4 or 5     0               waits for the acknowledge to clear, and is sent to
-                                the core on edge 6
-edge 6 on       0               sent at once
-==============  ==============  ===================================================
+==============  ======================  ===========================================
+Next apply      Request or waiting      Outcome
+                apply before the edge
+==============  ======================  ===========================================
+edges 1 to 3    yes                     lost
+edge 4 or 5     no                      waits for the acknowledge to clear, and is
+                                        sent to the core on edge 6
+edge 6 on       no                      sent at once
+==============  ======================  ===========================================
 
 While the core is held in reset with a request out, APPLY_BUSY stays 1 until
-the core has been released and has taken the words. A ring reset clears the
+the core has been released and has taken the words, and the one-shot bits of
+that apply act after the release (a held BIST_START starts its memory test
+then). A core reset that falls after the core has taken an apply but before the
+ring has seen the acknowledge leaves the request high, so the core takes the
+same words again after the release, one-shot bits included. This follows from
+the RTL and is not simulated. A ring reset clears the
 request and the pending apply, so APPLY_BUSY reads 0 after it, and the core
 keeps the old or the new configuration as a whole (see Resets).
 

@@ -254,14 +254,14 @@ Not covered
 Release 1.2 status fields
 -------------------------
 
-Release 1.2 adds two fields to STATUS. Bit 9, APPLY_BUSY, is 1 while an apply
-is on its way to the core, and bits 15 to 12, REVISION, read 1. Bits 11 and 10
-stay at 0. The release's bench is this bench with the changes of
-``eco/tb.patch``, which ``make eco-sources`` applies after the RTL patch in its
-copy of the sources, ``build/eco/src``. You run the bench there with
-``sh build/eco/src/tests/bench/run.sh``, and the unit benches with
-``sh build/eco/src/tests/unit/run.sh`` and ``SIM_RUN`` set to the simulator
-command.
+Release 1.2 adds two fields to STATUS. Bit 9, APPLY_BUSY, is 1 from the ring
+edge that takes an apply until the ring sees the core's acknowledge of it, and
+bits 15 to 12, REVISION, read 1. Bits 11 and 10 stay at 0. The release's bench
+is this bench with the changes of ``eco/tb.patch``, which ``make eco-sources``
+applies after the RTL patch in its copy of the sources, ``build/eco/src``. You
+run the bench there with ``sh build/eco/src/tests/bench/run.sh``, and the unit
+benches with ``sh build/eco/src/tests/unit/run.sh`` and ``SIM_RUN`` set to the
+simulator command.
 
 Every STATUS that the bench expects now holds REVISION, so an idle block reads
 ``0x1000`` where release 1.1 read ``0x0000``, and a passed memory test reads
@@ -269,27 +269,39 @@ Every STATUS that the bench expects now holds REVISION, so an idle block reads
 edges after the last apply, with the core out of reset, and expect APPLY_BUSY
 at 0 there.
 
+The benches predict APPLY_BUSY from the ports. A ring edge with ``ring_shift``
+low loads bit 9 of word 7 with the request to the core or a waiting apply, as
+they stood before the edge, or with ``ring_apply`` on that edge. The edge that
+takes an apply therefore loads 1, and a read that begins on the next edge shows
+the apply as busy. Without the last term that read shows 0 while the apply is
+still on its way, and an apply made after it can be lost. The interface
+specification, section "Control ring", rules that out. An apply made after you
+have read APPLY_BUSY as 0, with no apply since, is always taken, and its
+one-shot bits act once.
+
 The status run
 ~~~~~~~~~~~~~~
 
 ``+test=status`` follows every ring edge from the ports. The bench keeps its
 own copy of the eight words, loads word 7 on each edge without shift with the
-STATUS that it expects, and steps the apply handshake of the ring. It takes the
-core's acknowledge to follow the request within one ring period and to come
-back through two ring stages. At every falling edge of the ring clock the bench
-compares ``ring_dout`` with its own word 0, so every STATUS that a read shifts
-out is checked in full, APPLY_BUSY and REVISION included. The bench hands each
-apply to the scoreboard when its request rises, so every batch is checked
-against the configuration that the core should hold. The run simulates about
-50,000 ns, which takes about 3 s.
+STATUS that it expects, and steps the apply handshake of the ring. It takes a
+core out of reset to acknowledge the request within one ring period, and the
+acknowledge to come back through two ring stages. A core in reset does not
+acknowledge, so this run moves ``core_rst_n`` only 300 ps after a ring edge,
+where the next edge sees it settled. At every falling edge of the ring clock
+the bench compares ``ring_dout`` with its own word 0, so every STATUS that a
+read shifts out is checked in full, APPLY_BUSY and REVISION included. The bench
+hands each apply to the scoreboard when its request rises, so every batch is
+checked against the configuration that the core should hold. The run simulates
+about 57,000 ns, which takes about 3 s.
 
 =================================  ==================================================================
 Step                               What it checks
 =================================  ==================================================================
 REVISION                           STATUS reads ``0x1000``, also after ones were shifted into word 7
 APPLY_BUSY after one apply         With 0 to 7 edges without shift between an apply and a read,
-                                   APPLY_BUSY reads 0, 1, 1, 1, 0, 0, 0, 0. The edge that takes the
-                                   apply loads the value from before it
+                                   APPLY_BUSY reads 1, 1, 1, 1, 0, 0, 0, 0. The read that begins on
+                                   the edge after the apply must read 1
 Apply while the request is out     An apply 3 edges after the first one, behind two shifts that put
                                    BIST_START into CONTROL, is lost. No memory test starts, and the
                                    next batch uses the first configuration
@@ -311,48 +323,63 @@ Ring reset in a handshake          A ring reset 0 to 5 edges after an apply. The
                                    and REVISION at 1, a batch uses the old or the new configuration
                                    as a whole, and the next apply is taken
 Ring reset while an apply waits    The waiting apply, which holds BIST_START, is dropped
+Apply held off by a core reset     With ``core_rst_n`` low, an apply goes out and is not
+                                   acknowledged. APPLY_BUSY reads 1 in the read that begins on the
+                                   next edge and in four more polls 10 edges apart. The core is
+                                   released before the sixth poll, and the bench polls on until
+                                   APPLY_BUSY reads 0, which it does at the seventh
+BIST_START after a held apply      The next apply, made after that read of 0 with BIST_START, is
+                                   taken. One memory test runs, BIST_DONE stays for longer than a
+                                   second test would take, and a batch uses its configuration
 =================================  ==================================================================
 
+In the held apply the bench acts as a host would. It makes the next apply after
+the first read of 0, so a block that shows the held apply as free while the
+core is in reset loses the next apply, and the memory test never starts.
+
 The ring's unit bench, ``ecr_control_ring_tb``, follows APPLY_BUSY from
-``apply_request`` and the applies that it drives, and every read there checks
-bits 15 to 9 of the STATUS that it shifts out. It counts the applies that reach
-the core and the one-shot pulses, reads the core's configuration directly, and
-repeats the steps above at the ring's ports. The router's smoke bench expects
-``0x1001`` after its memory test.
+``apply_request``, ``ring_apply`` and the applies that it drives, and every read
+there checks bits 15 to 9 of the STATUS that it shifts out. It counts the
+applies that reach the core and the one-shot pulses, reads the core's
+configuration directly, and repeats the steps above at the ring's ports, the
+held apply included. There it also checks that the held words reach the core
+after the release. The router's smoke bench expects ``0x1001`` after its memory
+test.
 
 At the bench's clocks, a new apply does the following, counted in ring edges
 from a lone apply on an idle ring.
 
-================  =====================  ============================================
-Edge of the new   APPLY_BUSY before      What the new apply does
+================  ============================  ============================================
+Edge of the new   State of the ring before      What the new apply does
 apply             the edge
-================  =====================  ============================================
-1 to 3            1                      nothing, it is lost
-4 or 5            0                      waits for the acknowledge to clear and
-                                         reaches the core on edge 6
-after one that    1                      replaces the waiting words, which never
-waits                                    reach the core
-6 and later       0                      reaches the core at once
-================  =====================  ============================================
+================  ============================  ============================================
+1 to 3            request out                   nothing, it is lost
+4 or 5            acknowledge still high        waits for the acknowledge to clear and
+                                                reaches the core on edge 6
+after one that    apply waiting                 replaces the waiting words, which never
+waits                                           reach the core
+6 and later       idle                          reaches the core at once
+================  ============================  ============================================
 
-These choices are made where the specification leaves room.
+A read shows APPLY_BUSY as the last edge before its first shift loaded it. A
+read that begins on edge 1 to 4 therefore reads 1, and one that begins on edge
+5 or later reads 0. Such a read ends with its eighth shift on edge 12 or later,
+so an apply made after it finds the ring idle.
 
-* A read that starts on the edge after an apply shows APPLY_BUSY at 0, the
-  value from before the apply, because that edge loads STATUS before it takes
-  the apply.
-* The first access after a ring reset, on the third edge after the release,
-  reads STATUS at its reset value ``0x0000``. REVISION reads 1 from the next
-  edge without shift.
+The first access after a ring reset, on the third edge after the release, reads
+STATUS at its reset value ``0x0000``, as the interface specification states.
+REVISION reads 1 from the next edge without shift.
 
-The status run does not read APPLY_BUSY while ``core_rst_n`` is low, nor in
-capture mode, where the ring runs on the core clock and the handshake takes
-more ring edges.
+The status run reads APPLY_BUSY with ``core_rst_n`` low only in the held apply,
+where the reset moves 300 ps after a ring edge. A core reset that moves close
+to a ring edge is not covered, and neither is capture mode, where the ring runs
+on the core clock and the handshake takes more ring edges.
 
 Mutants of the new fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six mutants of the new logic stand in ``eco/mutants/``, each a patch on top of
-the patched copy. ``eco/mutants.sh`` applies each one to a fresh copy of
+Seven mutants of the new logic stand in ``eco/mutants/``, each a patch on top
+of the patched copy. ``eco/mutants.sh`` applies each one to a fresh copy of
 ``build/eco/src``, builds the bench as ``tests/bench/run.sh`` does, and runs the
 status run and the ring's unit bench. It first checks that the unmutated copy
 passes both. It reports each mutant as killed or SURVIVED and exits with 1 when
@@ -362,21 +389,28 @@ and exits with 2, so a build error never counts as a kill. ``eco/mutants.mk``
 gives the make target ``eco-mutants``, which runs the script after
 ``eco-sources``.
 
-=====================  ======================================  ==================================  ======================================  ======
-Mutant                 Change                                  First error in the status run       First error in the unit bench           Result
-=====================  ======================================  ==================================  ======================================  ======
-``busy_and``           APPLY_BUSY is request and pending       APPLY_BUSY after one apply reads 0  a read while an apply waits             killed
-``busy_at_bit10``      APPLY_BUSY in bit 10, bit 9 at 0        APPLY_BUSY after one apply reads    a read while an apply waits             killed
-                                                               ``0x1400``
-``busy_inverted``      APPLY_BUSY inverted                     STATUS ``0x1200`` at power-up       STATUS ``0x1200`` after reset           killed
-``busy_pending_only``  APPLY_BUSY is pending alone             APPLY_BUSY after one apply reads 0  a read after an apply                   killed
-``busy_request_only``  APPLY_BUSY is the request alone         APPLY_BUSY reads 0 while the        a read while an apply waits             killed
-                                                               second apply waits
-``revision_two``       REVISION 2                              STATUS ``0x2000`` at power-up       STATUS ``0x2000`` after reset           killed
-=====================  ======================================  ==================================  ======================================  ======
+=====================  ==========================================  ==================================  ======================================  ======
+Mutant                 Change                                      First error in the status run       First error in the unit bench           Result
+=====================  ==========================================  ==================================  ======================================  ======
+``busy_and``           APPLY_BUSY is the AND of the three terms    read on the edge after an apply     a read while an apply waits             killed
+                                                                   shows ``0x1000``
+``busy_at_bit10``      APPLY_BUSY in bit 10, bit 9 at 0            read on the edge after an apply     a read while an apply waits             killed
+                                                                   shows ``0x1400``
+``busy_inverted``      APPLY_BUSY inverted                         STATUS ``0x1200`` at power-up       STATUS ``0x1200`` after reset           killed
+``busy_pending_only``  APPLY_BUSY is pending alone                 read on the edge after an apply     a read on the edge after an apply       killed
+                                                                   shows ``0x1000``
+``busy_request_only``  APPLY_BUSY is the request alone             read on the edge after an apply     a read while an apply waits             killed
+                                                                   shows ``0x1000``
+``busy_without_edge``  APPLY_BUSY is the request or pending,       read on the edge after an apply     a read on the edge after an apply       killed
+                       without the applying edge                   shows ``0x1000``
+``revision_two``       REVISION 2                                  STATUS ``0x2000`` at power-up       STATUS ``0x2000`` after reset           killed
+=====================  ==========================================  ==================================  ======================================  ======
 
-``busy_request_only`` differs from the fix only while an apply waits for the
-acknowledge to clear, so only the reads that meet that state catch it.
+``busy_without_edge`` is the definition of APPLY_BUSY before the applying edge
+was counted. It differs from the fix only in the STATUS that the edge taking an
+apply loads, so it is caught by the reads that begin on the next edge and by
+the applies that take that STATUS into their words. ``busy_and`` and
+``busy_inverted`` change all three terms.
 
 Results
 ~~~~~~~
@@ -389,18 +423,23 @@ patch with it.
 Command                                                 Result
 ======================================================  =========================================================
 ``sh build/eco/src/tests/bench/run.sh``                 22 passed, 0 failed (9 model cases and 13 runs), in
-                                                        3 min 15 s. The status run took 2.8 s
+                                                        3 min 30 s. The status run took 2.6 s
 ``sh build/eco/src/tests/unit/run.sh``                  8 passed, 0 failed
-``make -f Makefile -f eco/mutants.mk eco-mutants``      the unmutated copy passes, 6 killed, 0 survived,
-                                                        exit 0, in 24 min
+``make -f Makefile -f eco/mutants.mk eco-mutants``      the unmutated copy passes, 7 killed, 0 survived,
+                                                        exit 0, in 27 min
 ``sh tests/bench/run.sh`` on release 1.1's sources      9 passed, 13 failed. Every run reads STATUS ``0x0000``
-with only ``eco/tb.patch`` applied                      at power-up where ``0x1000`` is expected, and the
-                                                        status run also reads APPLY_BUSY at 0 where its model
-                                                        expects 1
-``sh tests/unit/run.sh`` on the same copy               6 passed, 2 failed (``ecr_control_ring_tb`` with 37
-                                                        errors, ``ecr_router_smoke_tb``)
+with only ``eco/tb.patch`` applied                      at power-up where ``0x1000`` is expected. The status
+                                                        run stops at 12 errors, among them the read that begins
+                                                        on the edge after an apply, which shows APPLY_BUSY at 0
+``sh tests/unit/run.sh`` on the same copy               6 passed, 2 failed (``ecr_control_ring_tb`` with 50
+                                                        errors, among them each read of the held apply, and
+                                                        ``ecr_router_smoke_tb``)
 ``eco/mutants.sh`` on a temporary mutant that changes   the mutant SURVIVED, exit 1
 only a comment
 ``eco/mutants.sh`` on a temporary mutant that does      the mutant is not judged, exit 2
 not build
 ======================================================  =========================================================
+
+The last two runs used a copy of the script and of ``build/eco/src`` outside
+the project's build, so that ``build/eco/mutants`` keeps the results of the
+mutant run above.
