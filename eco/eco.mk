@@ -232,3 +232,14 @@ eco-compare: eco-sources
 	$(call EQUIV_SOLVE,compare,$(EQUIV_DIR)/compare,1)
 	python3 $(ECO_DIR)/difference.py --report $(EQUIV_DIR)/compare/out/report.json \
 	  --expect $(ECO_CHANGED_OUTPUTS) --out $(ECO_BUILD)/difference.txt
+
+# Picture of the patched area, with the wires of the fix's nets alone
+ECO_IMAGE_AREA ?= 290 0 340 32
+.PHONY: eco-image
+eco-image: $(ECO_ROUTED)
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_ROUTED_LEFS)" DEF=$(ECO_RESULTS)/6_final.def AREA="$(ECO_IMAGE_AREA)" \
+	NETS="$$(python3 -c "import csv; rows = list(csv.DictReader(open('$(ECO_BUILD)/connections.csv'))); \
+	  print(' '.join(sorted({row['net'] for row in rows} | {row['from'] for row in rows if row['from']})))")" \
+	IMAGE=$(ECO_BUILD)/eco_area.png $(IMAGE_EXE) -no_init -exit $(ECO_DIR)/image.tcl > $(ECO_BUILD)/image.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/image.log; exit 1)
+	@echo "eco-image: $(ECO_BUILD)/eco_area.png"
