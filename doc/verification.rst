@@ -282,7 +282,11 @@ one-shot bits act once.
 The status run
 ~~~~~~~~~~~~~~
 
-``+test=status`` follows every ring edge from the ports. The bench keeps its
+``+test=status`` follows every ring edge from the ports. Sign-off takes at
+most 12 bench runs, so the bench and sign-off run it as
+``+test=reset_ring +then=status``: after the ring reset run, the bench starts
+up again from its resets and runs the status test in the same simulation.
+``+test=status`` alone runs it by itself, as the mutant script does. The bench keeps its
 own copy of the eight words, loads word 7 on each edge without shift with the
 STATUS that it expects, and steps the apply handshake of the ring. It takes a
 core out of reset to acknowledge the request within one ring period, and the

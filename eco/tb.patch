@@ -1,16 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -87,7 +87,8 @@
+@@ -83,7 +83,7 @@
+    "+test=stall",
+    "+test=backpressure",
+    "+test=reset_core",
+-   "+test=reset_ring",
++   "+test=reset_ring +then=status",
     "+test=reset_all",
     "+test=ring_bist",
     "+test=bist_fail +sram_fault=u_part2",
--   "+test=shift"
-+   "+test=shift",
-+   "+test=status"
-   ],
-   "timescale": "1ns/1ps"
-  },
 diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
 --- a/tb/ecr_router_tb.sv
 +++ b/tb/ecr_router_tb.sv
@@ -25,7 +24,15 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    // Stimulus kinds
    localparam int SOFTMAX = 0;
    localparam int UNIFORM = 1;
-@@ -750,6 +754,8 @@
+@@ -134,6 +138,7 @@
+ 
+   // Run state
+   string test_name = "";
++  string then_name = "";
+   int seed = 1;
+   int error_count = 0;
+   string first_error = "";
+@@ -750,6 +755,8 @@
      wait_ring(5);
    endtask
  
@@ -34,7 +41,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    task automatic check_status(string context_text, logic [15:0] expected, logic [15:0] mask = 16'hFFFF);
      logic [15:0] status;
      ring_read(context_text, status);
-@@ -759,6 +765,166 @@
+@@ -759,6 +766,166 @@
        $display("cycle %0d: %s: STATUS %04h as expected", cycle, context_text, status);
    endtask
  
@@ -201,7 +208,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    // Resets
    task automatic note_core_reset();
      if (cycle <= config_window_end) begin
-@@ -963,7 +1129,7 @@
+@@ -963,7 +1130,7 @@
      config_before = RESET_CONFIG;
      config_uncertain = 0;
      wait_ring(12);
@@ -210,7 +217,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    endtask
  
    // Poll STATUS until BIST_DONE, then check the whole word once every bit has crossed
-@@ -1184,14 +1350,14 @@
+@@ -1184,14 +1351,14 @@
      queue_batch(FEW_VALUES);
      wait_beat(1, 10);
      wait_ring(12);
@@ -227,7 +234,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
      wait_done(batches_done + 1, 6000);
  
      // Reset while the combine stream is mid-batch
-@@ -1224,7 +1390,7 @@
+@@ -1224,7 +1391,7 @@
      end
      stop_ingress();
      wait_drain(10000);
@@ -236,7 +243,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    endtask
  
    task automatic run_reset_ring();
-@@ -1271,7 +1437,7 @@
+@@ -1271,7 +1438,7 @@
        ring_read("first access after ring reset", status);
      end
      wait_drain(20000);
@@ -245,7 +252,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    endtask
  
    task automatic run_reset_all();
-@@ -1320,7 +1486,7 @@
+@@ -1320,7 +1487,7 @@
        join
        ring_read("first access after both resets", status);
        wait_ring(12);
@@ -254,7 +261,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
        wait_done(batches_done + 1, 6000);
      end
      stop_ingress();
-@@ -1362,7 +1528,7 @@
+@@ -1362,7 +1529,7 @@
      for (int i = 0; i < 8; i++)
        ring_words[i] = words_in[i];
      wait_ring(2);
@@ -263,7 +270,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
      ring_write(RESET_CONFIG, 16'h0000, 0);
  
      // Change the configuration between batches
-@@ -1388,17 +1554,17 @@
+@@ -1388,17 +1555,17 @@
      $display("cycle %0d: words shifted with ring_apply high", cycle);
      wait_beat(2, 10);
      wait_ring(12);
@@ -284,7 +291,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
      wait (bist_resume_cycle >= 0 || cycle > done_seen + 2000);
      if (bist_resume_cycle < 0)
        report_error("ingress did not resume after the memory test");
-@@ -1408,7 +1574,7 @@
+@@ -1408,7 +1575,7 @@
      else
        $display("cycle %0d: ingress resumed after the memory test at cycle %0d", cycle, bist_resume_cycle);
      wait_drain(20000);
@@ -293,7 +300,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
  
      // Start a second test while idle, which clears BIST_DONE first
      phase = "second memory test";
-@@ -1419,14 +1585,14 @@
+@@ -1419,14 +1586,14 @@
      ring_apply_now();
      bist_watch = 0;
      wait_ring(12);
@@ -311,7 +318,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    endtask
  
    // Give the STATUS fail bits of the SRAMs that +sram_fault names
-@@ -1450,7 +1616,7 @@
+@@ -1450,7 +1617,7 @@
        report_error("no +sram_fault=NAME given, so no SRAM can fail");
        return;
      end
@@ -320,7 +327,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
      $display("SRAMs with %s in their path hold read bit 0 at 0, STATUS %04h expected after each test", fault_name, result);
  
      // Run a test, which must find the fault
-@@ -1461,7 +1627,7 @@
+@@ -1461,7 +1628,7 @@
      ring_apply_now();
      bist_watch = 0;
      wait_ring(12);
@@ -329,7 +336,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
      if (ing_ready !== 1'b0)
        report_error("ing_ready high at the batch boundary during the memory test");
      wait_bist_done(-1, result, done_seen);
-@@ -1481,14 +1647,14 @@
+@@ -1481,14 +1648,14 @@
      ring_apply_now();
      bist_watch = 0;
      wait_ring(12);
@@ -346,7 +353,7 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    endtask
  
    task automatic run_shift();
-@@ -1612,6 +1778,317 @@
+@@ -1612,6 +1779,317 @@
      wait_drain(10000);
    endtask
  
@@ -664,27 +671,49 @@ diff -ruN a/tb/ecr_router_tb.sv b/tb/ecr_router_tb.sv
    initial begin
      real period;
      for (int i = 0; i < MAX_BATCHES; i++)
-@@ -1649,6 +2126,7 @@
+@@ -1635,6 +2113,10 @@
+       "ring_bist": watchdog_ns = 400000.0;
+       default: watchdog_ns = 100000.0;
+     endcase
++    if (!$value$plusargs("then=%s", then_name))
++      then_name = "";
++    if (then_name != "")
++      watchdog_ns = watchdog_ns + 100000.0;
+ 
+     start_up();
+     case (test_name)
+@@ -1649,8 +2131,19 @@
        "ring_bist": run_ring_bist();
        "bist_fail": run_bist_fail();
        "shift": run_shift();
 +      "status": run_status();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
++
++    // Run the status test after another from a fresh start, because
++    // sign-off takes at most 12 runs
++    if (then_name == "status") begin
++      $display("then %s", then_name);
++      start_up();
++      run_status();
++    end else if (then_name != "") begin
++      report_error($sformatf("unknown test %s after %s", then_name, test_name));
++    end
      finish_run();
+   end
+ 
 diff -ruN a/tests/bench/run.sh b/tests/bench/run.sh
 --- a/tests/bench/run.sh
 +++ b/tests/bench/run.sh
-@@ -64,7 +64,8 @@
+@@ -63,7 +63,7 @@
+ # Run every entry, each from its own random start
  start_seed=11
  for run in "test=workload" "test=random seed=1" "test=random seed=2" "test=special" \
-            "test=stall" "test=backpressure" "test=reset_core" "test=reset_ring" \
--           "test=reset_all" "test=ring_bist" "test=bist_fail sram_fault=u_part2" "test=shift"; do
-+           "test=reset_all" "test=ring_bist" "test=bist_fail sram_fault=u_part2" "test=shift" \
-+           "test=status"; do
+-           "test=stall" "test=backpressure" "test=reset_core" "test=reset_ring" \
++           "test=stall" "test=backpressure" "test=reset_core" "test=reset_ring then=status" \
+            "test=reset_all" "test=ring_bist" "test=bist_fail sram_fault=u_part2" "test=shift"; do
    args=""
    for word in $run; do
-     args="$args +$word"
 diff -ruN a/tests/unit/ecr_control_ring_tb.sv b/tests/unit/ecr_control_ring_tb.sv
 --- a/tests/unit/ecr_control_ring_tb.sv
 +++ b/tests/unit/ecr_control_ring_tb.sv
