@@ -9,9 +9,10 @@
 # joining A. The hold buffers between the AND3 and the flop stay as they are.
 #
 # APPLY_BUSY loads request | pending | ring_apply, which at an edge without
-# shift is the RTL's request | pending | apply_edge. It takes ring_apply from
-# the port itself, because the port's own hold buffers would make that path
-# the slowest into the flop in capture mode.
+# shift is the RTL's request | pending | apply_edge. It takes ring_apply after
+# the first of the port's two hold buffers and its input buffer, because the
+# whole chain would make that path the slowest into the flop in capture mode,
+# and sign-off wants a buffer between every port and its logic.
 #
 # The muxes take shift and !shift from a spare buffer on ring_shift's input
 # buffer and a spare inverter after it, ahead of the two inverters and the
@@ -31,7 +32,7 @@
 #   _45547_/B     ring_din[9]; _45550_ to _45553_ are the AND3s of bits 12 to 15
 #   _55696_/Y     apply_request, and _55695_/Y apply_pending, from the
 #                 inverters on the two flops' QN outputs
-#   hold22654/A   the ring_apply port, ahead of its hold buffers
+#   hold22654/Y   ring_apply after the first of its two hold buffers
 #
 # Each gate: name, master, its inputs (pin:INST/PIN for the net on a start
 # pin, as the start has it; gate:NAME for the output of another gate of the
@@ -42,7 +43,7 @@ set eco_gates {
   shift        BUFx4f_ASAP7_75t_L   {A pin:input1068/Y} {}
   shift_n      INVx4_ASAP7_75t_L    {A gate:shift} {}
   apply_idle   NOR2x1_ASAP7_75t_R   {A pin:_55696_/Y B pin:_55695_/Y} {}
-  apply_n      NOR2x1_ASAP7_75t_R   {A pin:hold22654/A B pin:hold22654/A} {}
+  apply_n      NOR2x1_ASAP7_75t_R   {A pin:hold22654/Y B pin:hold22654/Y} {}
   apply_busy   NAND2x1_ASAP7_75t_R  {A gate:apply_idle B gate:apply_n} {}
   status_bit9  AO22x1_ASAP7_75t_R   {A1 gate:shift A2 pin:_45547_/B B1 gate:shift_n B2 gate:apply_busy} {_45547_/B}
   revision_0   AOI22x1_ASAP7_75t_R  {A1 gate:shift A2 pin:_45550_/B B1 gate:shift_n B2 gate:shift_n} {}

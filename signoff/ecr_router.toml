@@ -45,7 +45,7 @@ reason = "release 1.2 changes release 1.1's routed top in metal alone, through i
 # check finds no change on M1.
 except = [
   "_34493_", "net1054", "net1055", "net1056", "net1057", "net1066",
-  "net12052", "net6897", "ring_apply",
+  "net12052", "net20462", "net6897",
   "eco_r12_apply_busy", "eco_r12_apply_idle", "eco_r12_apply_n", "eco_r12_revision_0",
   "eco_r12_revision_0_n", "eco_r12_revision_1", "eco_r12_revision_1_n", "eco_r12_revision_2",
   "eco_r12_revision_3", "eco_r12_revision_3_n", "eco_r12_shift", "eco_r12_shift_n",
