@@ -41,11 +41,11 @@ reason = "release 1.2 changes release 1.1's routed top in metal alone, through i
 # spare's pins through V1 from M2, so every net that the patch connects shows
 # new or removed VIA12s there, and nothing else: no M1 wire of these nets
 # changed, and make eco-masks finds the merged M1 mask unchanged. They are
-# the nets that the patch changed but _34494_ and net1068, in which the
-# check finds no change on M1.
+# the nets that the patch changed but _34494_, net1068 and net20462, in
+# which the check finds no change on M1.
 except = [
   "_34493_", "net1054", "net1055", "net1056", "net1057", "net1066",
-  "net12052", "net20462", "net6897",
+  "net12052", "net6897",
   "eco_r12_apply_busy", "eco_r12_apply_idle", "eco_r12_apply_n", "eco_r12_revision_0",
   "eco_r12_revision_0_n", "eco_r12_revision_1", "eco_r12_revision_1_n", "eco_r12_revision_2",
   "eco_r12_revision_3", "eco_r12_revision_3_n", "eco_r12_shift", "eco_r12_shift_n",
