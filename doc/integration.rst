@@ -11,7 +11,9 @@ Every layout figure on this page comes from the run named beside it. Runs
 part-r04 and top-r05 are the layouts of release 1.0, and part-r05 and top-r06
 those of release 1.1, with spare cells and balanced shift phases. The release
 run of release 1.1 (release-r02, commit e21c459) rebuilt them byte for byte
-and signed them off, as release-r01 did for release 1.0.
+and signed them off, as release-r01 did for release 1.0. Release 1.2 keeps the
+partition and changes the top's metal alone (runs eco-r01 and eco-r02). It is
+not yet signed off, so its figures are those of its runs so far.
 
 Hand-off views
 --------------
@@ -303,15 +305,19 @@ configuration, follow this sequence.
    cross to the core through a request and acknowledge, and the core takes them
    on its third or fourth ``core_clk`` edge after the ring edge. The new
    configuration applies from the next batch whose first beat is accepted.
-3. Leave at least 4 ``ring_clk`` cycles before the next apply. An apply on any
-   of the three edges after an apply is ignored, because the first one's
-   request is still up.
+3. Before the next apply, read STATUS until APPLY_BUSY (bit 9) is 0. An apply
+   made while it is 1 is lost or replaces the one that waits. Release 1.2
+   added the bit; on releases 1.0 and 1.1, which read it as 0, leave at least
+   4 ``ring_clk`` cycles between applies instead.
 
 Every edge with ``ring_shift`` low loads STATUS into word 7. To read it, give
 one such edge and then shift eight words out while you shift the configuration
 back in. ``ring_dout`` shows word k after k shift edges, so STATUS is last.
-STATUS passes two synchronizer stages and lags the core by about four ring
-cycles.
+STATUS bits 0 to 8 pass two synchronizer stages and lag the core by about four
+ring cycles. Bits 15 to 12 give the block's metal revision (1 in release 1.2,
+0 before), so that software can tell the revisions apart. Read it after at
+least one edge without ``ring_shift`` following a ring reset, because word 7
+resets to 0.
 
 Memory test
 ~~~~~~~~~~~
@@ -463,6 +469,8 @@ What is open
 ------------
 
 * Release 1.1 is signed off (release-r02, layouts of part-r05 and top-r06).
+  Release 1.2, which adds APPLY_BUSY and REVISION to STATUS by a metal-only
+  fix of the top, is not yet signed off.
   The hold margin on ``act_in`` at FF is thin (+4.1 ps, see "Port budgets"),
   and so is the top's setup margin at SS (+2.5 ps).
 * The hand-off holds no abstract or timing model of the whole block.

@@ -152,7 +152,8 @@ Both benches pass on the placed netlists and on the final netlists of runs
 part-r04 and top-r05, and all five faulty inputs fail as they must. On the
 final netlists of part-r05 and top-r06 (release 1.1, with spare cells),
 ``make scan-shift-final`` in the clone of run release-r02 gave the same
-counts, 151,250 bits and 0 failures, and the five faulty inputs failed. Every
+counts, 151,250 bits and 0 failures, and the five faulty inputs failed. So
+did ``make eco-scan-shift-final`` on release 1.2's patched top (run eco-r02). Every
 chain's measured length and polarity equal its listing. The figures below are
 those of the placed netlists, and the final netlists give the same counts with
 0 errors.

@@ -373,7 +373,7 @@ of the AND3 that loads the bit, whose C input moves from shift to rst. The
 muxes read shift from a spare buffer on ring_shift's input buffer and !shift
 from a spare inverter after it. APPLY_BUSY is request | pending | ring_apply,
 a NAND2 of a NOR2 of the two handshake flags and a NOR2 used as an inverter on
-the ring_apply port. Each REVISION bit has its own mux, whose value input is
+ring_apply after the first of its two hold buffers. Each REVISION bit has its own mux, whose value input is
 on !shift for a one (bit 12) and on its cluster's low tie for a zero (bits 13
 to 15). To change a REVISION bit in a later fix, move that one input between
 !shift (net ``eco_r12_shift_n``) and the tie net of the mux's cluster, and
@@ -386,7 +386,7 @@ Gate            Spare                     Location (um)        Distance to pin c
 shift           ``spare_c009_BUFx4f_0``   314.658, 10.395      5.4
 shift_n         ``spare_c009_INVx4_0``    314.658, 10.125      0.3
 apply_idle      ``spare_c009_NOR2x1_1``   316.818, 10.125      2.2
-apply_n         ``spare_c009_NOR2x1_0``   315.954, 10.125      12.2
+apply_n         ``spare_c009_NOR2x1_0``   315.954, 10.125      3.4
 apply_busy      ``spare_c009_NAND2x1_1``  315.090, 9.855       1.6
 status_bit9     ``spare_c009_AO22x1_0``   317.925, 9.855       1.7
 revision_0      ``spare_c009_AOI22x1_0``  316.818, 10.395      2.0
@@ -410,9 +410,10 @@ cluster with one free, and missed setup by up to 115 ps. Taking shift and
 !shift from the start's inverters next overloaded them (-69 ps on other ring
 paths). The muxes in front of the AND3s, on a spare buffer and inverter of
 their own, left the word-7 bits 14 to 28 ps of slack and every route report
-within 0.2 ps of the start's. APPLY_BUSY takes ring_apply from the port, ahead
-of the port's two hold buffers, which would otherwise have made it the
-slowest input of bit 9.
+within 0.2 ps of the start's. APPLY_BUSY takes ring_apply after the first of
+the port's two hold buffers. The whole chain would have made it the slowest
+input of bit 9, and taken from the port's own net it failed sign-off's rule
+that a buffer stands between every port and its logic (run eco-r02).
 
 The procedure above did not foresee these points:
 

@@ -49,3 +49,6 @@ release-r02,e21c459,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"release 1.1
 release-r02,e21c459,top,routing,2.5,0.0,4.1,,0,45528,6550.3,"release 1.1: make signoff with the release bars from a clean clone; routed DEF byte for byte that of top-r06; SIGNOFF PASS 30 checks, lock compared, record 16 of 16, mutants 90% / 70%, 85.4 min at 4 threads, 46.6 GiB machine peak, 1.8 GiB swap; shift workload in full SIGNOFF PASS 29 checks in 89.9 min, 59.03 mW, drop 0.42% / 0.41%; own checks pass (scan-toggle, routed-check, flat-timing, memory-test, scan-shift-final, spare-list); whole call 4 h 6 min"
 drop-r02,e21c459,both,power,,,,,,,,"static drop of both levels added from release-r02's ir items (layouts of part-r05 and top-r06): functional 2.134% VDD / 2.083% VSS, 2.67% / 2.60% at 1.25 times the power; shift 0.455% / 0.446%, 0.57% / 0.56%; limit 3%; estimates (typical-only SRAM views)"
 eco-r01,8c5e2cd,top,routing,2.4,0.0,4.2,,0,45528,6550.3,"metal-only fix of release 1.2 on release 1.1's routed top (start DEF and ODB checksums equal): 13 spares (11 in c009), 27 nets rerouted, masks M2-M7 and V1-V6; capture SS word-7 bits +14.4 to +28.3 ps after tries at -115.2, -68.9 and -2.3 ps; route reports within 0.1 ps of the start; frozen passes at both levels; sign-off without the function checks on try 4: 23 passed, levels/goals/record missed for the checks left out"
+release-r03,98ac3f3,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"first release run for release 1.2, clean clone, locked limits beside it; layouts and patch in 13 min, start checksums pass, patched DEF as eco-r01; partition SIGNOFF PASS 30 checks (frozen judged and passed, record 15 of 15) in 31.0 min, 28.9 GiB; shift variant in full SIGNOFF PASS 29 checks in 31.8 min"
+release-r03,98ac3f3,top,routing,,,,,,45528,6550.3,"top's run stopped 3 min in after the design check failed: 13 bench runs, at most 12"
+eco-r02,20f8d5c,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"top's main run with the release bars in release-r03's clone: SIGNOFF FAIL, 30 passed, failed electrical (port_buffers: ring_apply met the patch's inverter ahead of any buffer); frozen, equiv, rtl, bench, gatesim, mutants 90% / 70%, drc, lvs, record 16 of 16 pass; 108 min, 46.7 GiB peak, 2.3 GiB swap; own checks pass but scan toggle; fixed at 8a5fc83 (electrical 19 of 19 and frozen alone pass on its layout)"

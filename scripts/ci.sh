@@ -57,10 +57,11 @@ step() {
 }
 
 # Function: unit benches and the testbench, of release 1.1's sources and of
-# the patched copy of release 1.2, and the mutants of the fix
+# the patched copy of release 1.2. The mutants of the fix (make eco-mutants,
+# 27 minutes) run outside CI.
 step unit $make_cmd unit
 step bench $make_cmd bench
-step eco-function $make_cmd eco-unit eco-bench eco-mutants
+step eco-function $make_cmd eco-unit eco-bench
 
 # Sign-off's function checks
 # They run alone, because the mutant proofs at the top take up to 16 GB each,

@@ -7,21 +7,103 @@ kept scores into BF16 combine weights and holds the combine weights and the
 per-expert gather lists until the expert tiles read them over two AXI4-Stream
 ports. It is built in ASAP7 at 1.35 GHz (740.7 ps) as four hardened partitions
 (`ecr_partition`, `u_part0` to `u_part3`, 8 SRAMs each) and a top with 10 SRAMs,
-with staggered-clock scan and memory BIST.
+with staggered-clock scan and memory BIST. Release 1.2 adds two fields to the
+control ring's STATUS word by a change of metal alone on release 1.1's routed
+top.
 
 ![Routed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_routed.png)
 
-The picture is the routed top of run top-r06, drawn by
-`make top-image TOP_STAGE=6_final`. The routed partition of run part-r05,
+The picture is the routed top of run top-r06 (release 1.1), drawn by
+`make top-image TOP_STAGE=6_final`. Release 1.2 differs from it in the wires
+of 27 nets (see [Release 1.2](#release-12)). The routed partition of run part-r05,
 drawn by `make partition-routed-image`, is in
 [doc/images/ecr_partition_routed.png](doc/images/ecr_partition_routed.png).
 
 ## State
 
-Release 1.1 is commit e21c459, signed off in run release-r02: `make signoff
-SIGNOFF_RELEASE=--release` in a clean clone of that commit, with the locked
-limits beside it (see [Release](#release)). Release 1.0, commit 9cf6486
-(run release-r01), stays as it is and can be rebuilt from its commit.
+Release 1.1, commit e21c459, is the signed-off release (run release-r02,
+`make signoff SIGNOFF_RELEASE=--release` in a clean clone of that commit,
+with the locked limits beside it). Release 1.0, commit 9cf6486 (run
+release-r01), stays as it is. Both can be rebuilt from their commits (see
+[Release](#release)).
+
+Release 1.2, a metal-only fix of release 1.1's routed top, is built from
+commit 57ebb34 and is not yet declared, because no release run of one commit
+has passed at both levels with both shift variants:
+
+- Release-r03, `make signoff SIGNOFF_RELEASE=--release` of commit 98ac3f3 in
+  a clean clone, passed the partition with the release bars (30 checks,
+  frozen and record included) and its shift variant in full (29 checks),
+  and failed the top's design check on 13 bench runs, one over sign-off's
+  12. It was stopped there.
+- Eco-r02, in the same clone at commit 20f8d5c, which runs the status test
+  within the ring reset run, ran the top's main run with the release bars.
+  It passed 30 checks, frozen, equiv, rtl, bench, gate-level simulation,
+  mutants, drc, lvs, drop and record among them, and failed electrical,
+  because the patch's inverter on ring_apply sat ahead of the port's first
+  buffer. The project's own checks passed on the same layouts, but the scan
+  toggle rate, which needs the shift variant.
+- Commit 8a5fc83 takes ring_apply after that buffer, with capture-mode setup
+  of the word-7 bits at +14.0 ps or more at SS, and the frozen check passes
+  on its layout. Sign-off's electrical check passes on it too (19 of 19, run
+  alone), and its other checks have not run on that layout.
+
+The top's shift variant in full, one release run of one commit, and CI on
+that commit are still to come.
+
+### Release 1.2
+
+Release 1.2 changes release 1.1's routed top in metal alone, through its spare
+cells, and keeps the partition as it is, because the function gained two
+fields:
+
+- STATUS bit 9, APPLY_BUSY, tells the software when the control ring can take
+  the next apply. Release 1.1 only asked for 4 ring cycles between applies,
+  and an apply made closer than that could be lost without a trace. An apply
+  made after APPLY_BUSY has read 0 is always taken, and its one-shot bits act
+  once (interface specification, "Control ring").
+- STATUS bits 15 to 12, REVISION, give the block's metal revision, 1 in
+  release 1.2 and 0 before, so that the software and the chip's test
+  programme can tell the revisions apart. Each bit is drawn so that a later
+  metal-only fix can set or clear it by moving one input.
+
+Release 1.1's RTL, scripts and layouts are frozen, so the flow rebuilds release
+1.1's routed databases, and `make eco-start` stops unless their checksums are
+release 1.1's. The RTL change and the tests' new values are patches in `eco/`
+that `make eco-sources` applies to a copy. `make eco-patch` places 13 gates on
+spares of three clusters beside the ring's flops, changes 27 nets and routes
+them again with no placement step. The fix changed the masks M2 to M7 and V1
+to V6 (`make eco-masks`, from the GDS of releases 1.1 and 1.2). The base
+layers, M1, V7, M8, M9 and the partitions are those of release 1.1. The
+specification's "Metal-only fixes" records the fix and what its procedure
+had not foreseen, and runs/eco-r01.rst its tries. The routed repair runs of
+release 1.1's top now write their violation reports under names of their
+own, and the routed check reads all of them.
+
+![The patched area of the top: the fix's wires alone over the cells](doc/images/ecr_router_eco_area.png)
+
+The picture, drawn by `make eco-image`, shows 50 by 32 um around the ring's
+word-7 flops with only the 27 changed nets' wires.
+
+| Figure | Release 1.1 (release-r02) | Release 1.2 (eco-r02, commit 20f8d5c) |
+|---|---|---|
+| Setup, top, SS, worst of all modes | +2.5 ps | +2.5 ps |
+| Hold, top, FF, worst of all modes | +4.1 ps | +4.2 ps |
+| Capture-mode setup of STATUS bits 9 and 12 to 15, SS | +26.8 to +37.4 ps | +14.4 to +28.3 ps (+14.0 to +28.1 ps at 8a5fc83) |
+| Static drop, top, functional | 1.92% VDD, 1.86% VSS | 1.92% VDD, 1.86% VSS |
+| Power, top, functional | 269.7 mW | 269.7 mW |
+| Cells, top, placed / synthesized | 45,528 / 29,989 | 45,528 / 30,133 (no cell added, removed, resized or moved) |
+| Frozen check against release 1.1 | not applicable | passed at both levels (release-r03, eco-r02) |
+| Masks changed | | M2 to M7, V1 to V6 |
+| Free spares, top | 1,260 | 1,247 (13 used) |
+| Memory test of all 42 SRAMs | STATUS 0x0001 | STATUS 0x1001 |
+| Coverage, top, lines / branches | 99.2% / 97.4% | 99.5% / 97.7% |
+| Mutants caught, top, all / control | 90% / 70% | 90% / 70% |
+
+The RTL is frozen at commit cb54675. Release 1.2's RTL change is
+`eco/rtl.patch`, for the reason above, and no other RTL change came with it.
+
+### Release 1.1
 
 Release 1.1 is the block's first revision after release 1.0, from the same
 frozen RTL. Both levels were laid out again, and these changed:
@@ -72,7 +154,7 @@ the spare-cell lists, each with its bad inputs. CI passed on commit e21c459
 in 51 minutes (3,042 s).
 
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
-reason from a report, a review or a failing test. None was made.
+reason from a report, a review or a failing test. Release 1.1 made none.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -109,8 +191,10 @@ reason from a report, a review or a failing test. None was made.
 Every figure of the table comes from release-r02, the release run of
 commit e21c459 in a clean clone, and drop-r02 adds its two levels' drop
 figures. Its layouts are byte for byte those of runs part-r05 and top-r06,
-whose records give the same figures with more detail. Later commits change
-documents and records only. runs/runs.csv lists every run with its commit.
+whose records give the same figures with more detail. The commits of release
+1.2 leave release 1.1's sources, scripts and layouts as they are, and the
+flow rebuilds them byte for byte (eco-r01, release-r03). runs/runs.csv lists
+every run with its commit.
 
 Sixteen top-k units give 56,300 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range. Nothing is padded and
@@ -121,22 +205,43 @@ figure that involves an SRAM path or SRAM power, the drop included, is an
 estimate. The SRAMs' power counts at least the specification's figures (3 mW
 for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 
+
 ### What is open
 
-- The top's setup slack at SS is +2.5 ps (release-r02, top-r06), against +21.4 ps in
-  release 1.0. The worst path runs between two registers of `u_merge`
-  through buffers that the routed capture repair added for hold, which now
-  sees the port budgets as sign-off does and pads more ends (hold cells
+- Release 1.2 is not declared. Its top's shift variant has not run in full,
+  no release run of one commit has passed at both levels, and CI has not run
+  on that commit yet. Release-r03 (commit 98ac3f3) passed the partition and
+  stopped at the top's design check, and eco-r02 (commit 20f8d5c) ran the
+  top's main run with the release bars and the own checks in the same clone.
+- The top's setup slack at SS is +2.4 ps (eco-r02; +2.5 ps in release-r02),
+  against +21.4 ps in release 1.0. The worst path runs between two registers
+  of `u_merge` through buffers that the routed capture repair added for hold,
+  which sees the port budgets as sign-off does and pads more ends (hold cells
   7.98% of the top's cell area, 7.21% before). The setup step at SS stops at
   its 2 ps margin. The margin is met and thin (runs/top-r06.rst).
+- The equivalence checker could not relate the registers of the patched
+  routed top to the RTL in three tries (tools/README.rst), so sign-off's equiv
+  and rtl checks prove that netlist, in CI too (`make eco-signoff-equiv`).
+- Sign-off's frozen check counts a V1 via under M1, so the 24 nets that the
+  patch connects are listed under its `except`, each for VIA12s alone, and
+  `make eco-masks` shows that the M1 mask did not change
+  (signoff/ecr_router.toml).
+- Word 7 resets to 0, so a read that begins on the first edge that the ring
+  accepts after a ring reset shows REVISION as 0 (interface specification,
+  "Control ring"). A core reset that falls between the core taking an apply
+  and the ring seeing its acknowledge makes the core take the words again,
+  one-shot bits included, as in earlier releases; this follows from the RTL
+  and is not simulated.
 - The top's sign-off run needs more memory than the machine's 47.2 GiB when
   the mutant check's two synthesis passes (16.7 and 17.0 GB) meet beside the
   command's own process (14.7 GB). The sign-off machine has a 32 GiB swap file
   for that case, and `make signoff` stops before the top's run when memory and
   swap come to less than 72 GiB (runs/memory-r02.rst).
-- CI took 51 minutes (3,042 s) on commit e21c459, inside its limit of 180
-  but above the 30 aimed at; at commit 7141675 the top's mutant check was
-  23.5 of its 49 minutes.
+- CI took 59 minutes (3,567 s) on commit 4864893, release 1.1's records,
+  inside its limit of 180 but above the 30 aimed at. Release 1.2's steps add
+  the patched sources' benches, the patch and its checks, and sign-off's equiv
+  and rtl checks on the patched top, about 25 minutes by their times in
+  eco-r01 and eco-r02. The mutants of the fix (27 minutes) run outside CI.
 - The partition's SRAM clocks come 41 to 49 ps after the registers that write
   them at SS (route report of part-r05; 45 to 54 ps in part-r04), where the
   clock tree step aims for about 50 ps ahead. SRAM setup and hold are met.
@@ -148,54 +253,59 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
   clean clones rebuild the routed top exactly. The cause was not found.
 - The drop of both levels together is a sum of the two levels' worst points
   (drop-r02), not a run of both levels flat, and it is static only.
-- The top's two input-port hold repair runs, and its two shift repair runs,
-  each write the router's violation report under one name, so the routed
-  check reads only the later report of each pair. Sign-off's routing check
-  judges the final database, and passed in release-r02.
 
 ## Running it
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`),
-OpenROAD, Verilator, Python 3 and the installed sign-off command `signoff`,
-which is the project's sign-off. The synthesis, layout, simulation and
-equivalence tools, their versions and which of them runs each step are listed
-in [tools/README.rst](tools/README.rst).
+OpenROAD, KLayout's Python module (`PYTHON_EXE`), Verilator, Python 3 and the
+installed sign-off command `signoff`, which is the project's sign-off. The
+synthesis, layout, simulation and equivalence tools, their versions and which
+of them runs each step are listed in [tools/README.rst](tools/README.rst).
 
 The test command is:
 
     make ci
 
-It runs the unit benches, the testbench, sign-off's function checks (lock,
-design, bench, coverage and mutants) at both levels, the layout of both levels
-through placement, the clock tree, routing and the final stage, the route
-reports, the routed check (`make routed-check`: router violations and slack of
-every mode and corner, hold cells, SLVT share and utilization, against the
-misses that `signoff/pending` lists, and a check on spoiled reports), the
-spare-cell lists of both routed levels (`make spare-list`, with its bad
-inputs), the floorplan and scan checks, the shift simulation through all 40 chains of the
-placed netlists, `signoff run --early` on each placed level and the equivalence
-proof of each placed netlist. Each step's log is in `build/ci/`. CI ran
-`.ci/run` on a clean checkout of commit e21c459, the release 1.1 commit, and
-passed all 20 steps in 51 minutes (3,042 s). At commit 7141675, in a clean
-clone with an empty `HOME` and `CI=true` and nothing else on the machine,
-the 19 steps of that commit took 49 minutes (2,924 s), 23.5 of them in the
-top's mutant check.
+It runs the unit benches and the testbench of release 1.1's sources and of
+release 1.2's patched copy, sign-off's function checks (lock, design, bench,
+coverage and mutants) on release 1.2's top and on the partition, the layout
+of both levels through placement, the clock tree, routing and the final
+stage, the route reports, the start's checksums (`make eco-start`, with its
+bad inputs), the patch of the routed top and its GDS (`make eco-final`), the
+changed masks (`make eco-masks`, with an M1 change that must fail), the route
+report of the patched top, the routed check (`make routed-check`: router
+violations of every routed repair run and of the patch, slack of every mode
+and corner, hold cells, SLVT share and utilization, against the misses that
+`signoff/pending` lists, and a check on spoiled reports), the spare-cell
+lists of both routed levels and the spares that the patch used
+(`make spare-list eco-spare-check`, with their bad inputs), the floorplan and
+scan checks, the shift simulation through all 40 chains of the placed
+netlists, `signoff run --early` on each placed level, the equivalence proof
+of each placed netlist against release 1.1's RTL, the start against the
+patched RTL, which must differ (`make eco-compare`), and sign-off's equiv and
+rtl checks on the patched top (`make eco-signoff-equiv`). Each step's log is
+in `build/ci/`. CI ran `.ci/run` on a clean checkout of commit e21c459, the
+release 1.1 commit, and passed all 20 steps in 51 minutes (3,042 s), and on
+commit 4864893 in 59 minutes (3,567 s). The steps of release 1.2 have not yet
+run in CI.
 
 The whole sign-off is
 
     make signoff
 
 which compares the locked limits (`signoff lock`), builds both levels to GDS
-as CI does (`make signoff-layouts`; on a built tree only the route reports run
-again), runs `signoff run` in full at both levels, each again with the shift
+as CI does, release 1.1's layouts and then the patch of release 1.2
+(`make signoff-layouts`; on a built tree only the route reports run again),
+runs `signoff run` in full at both levels, each again with the shift
 workload (the variant `-shift`, power and drop only unless
 `SIGNOFF_SHIFT_FULL=1`), then the toggle rate of the shift workload on every
 chain (`make scan-toggle`), the routed check, flat timing across the hierarchy
 with the shift-phase measurement (`make flat-timing`), the memory test on the
-final netlists (`make memory-test`), the shift simulation on the final
-netlists (`make scan-shift-final`) and the spare-cell lists
-(`make spare-list`), each with its bad inputs. The partition's sign-off
-runs at 8 threads and the top's at 4 (`SIGNOFF_PART_CORES`,
+final netlists (`make eco-memory-test`, from the patched tests), the shift
+simulation on the final netlists (`make eco-scan-shift-final`), the spare-cell
+lists and the spares used (`make spare-list eco-spare-check`), the start's
+checksums and the changed masks, each with its bad inputs. The partition's
+sign-off runs at 8 threads and the top's at 4 (`SIGNOFF_PART_CORES`,
 `SIGNOFF_TOP_CORES`), one run at a time with nothing else beside them. Before
 the top's run, `make signoff-memory` checks that memory and swap come to at
 least 72 GiB (`SIGNOFF_TOP_MIN_GIB`, runs/memory-r02.rst).
@@ -203,21 +313,29 @@ least 72 GiB (`SIGNOFF_TOP_MIN_GIB`, runs/memory-r02.rst).
 levels' main runs, which compare every figure with runs/signoff.csv, stops at
 once unless the lock comparison passed, and runs the shift workload in full;
 without it, each run writes its figures there (`--record`). In release-r02
-the whole target took 4 hours 6 minutes, 11 minutes of it for both layouts
-(2 hours 29 minutes after the layouts in release-r01, whose shift variants
-ran power and drop alone).
+the whole target took 4 hours 6 minutes, 11 minutes of it for both layouts; in
+release-r03 both layouts and the patch took 13 minutes, and the top's main run
+108 minutes in eco-r02.
 
 The views for chip integration are built by
 
     make handoff
 
-after `make partition-final top-final`, into `build/handoff/`
-([doc/handoff.rst](doc/handoff.rst)). It ran from the clean clone above in
-26 s.
+after `make signoff-layouts`, into `build/handoff/`
+([doc/handoff.rst](doc/handoff.rst)). It takes release 1.2's patched top.
 
-Other targets: `make partition-final`, `make top-final`, `make help`.
+Other targets: `make eco-image` (the picture of the patched area),
+`make partition-final`, `make top-final`, `make help`.
 
 ## Release
+
+Release 1.2 is not yet declared (see [State](#state)). It will be the commit
+whose `make signoff SIGNOFF_RELEASE=--release` passes at both levels in a clean
+clone, with both shift variants in full. `make signoff-layouts` in a clean
+clone of commit 57ebb34 or later builds release 1.1's layouts, checks them
+against release 1.1's checksums and applies the patch.
+
+### Release 1.1 sign-off
 
 Release 1.1 is commit e21c459. Its sign-off is run release-r02
 (runs/release-r02.rst), `make signoff SIGNOFF_RELEASE=--release` in a clean
@@ -294,4 +412,5 @@ partition survivors left change nothing that a port can show
 | [doc/memory_test.rst](doc/memory_test.rst) | the memory test on the final netlists |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
+| [eco/](eco/) | release 1.2's metal-only fix: the RTL and test patches, the patch of the routed top and its checks |
 | [runs/](runs/) | the run table, sign-off figures (runs/signoff.csv) and run records |
