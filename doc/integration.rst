@@ -308,7 +308,7 @@ configuration, follow this sequence.
 3. Before the next apply, read STATUS until APPLY_BUSY (bit 9) is 0. An apply
    made while it is 1 is lost or replaces the one that waits. Release 1.2
    added the bit; on releases 1.0 and 1.1, which read it as 0, leave at least
-   4 ``ring_clk`` cycles between applies instead.
+   6 ``ring_clk`` cycles between applies instead.
 
 Every edge with ``ring_shift`` low loads STATUS into word 7. To read it, give
 one such edge and then shift eight words out while you shift the configuration
@@ -328,8 +328,10 @@ its result through the ring.
 1. Shift in the configuration with BIST_START set in CONTROL and apply it.
    BIST_BUSY is set.
 2. The core stops taking batches at the next batch boundary. A batch whose
-   first beat arrives within two core cycles of the request reaching the core
-   is still taken, and a batch that is partly received is completed, because
+   first beat is accepted on the first or second ``core_clk`` edge after the
+   edge that takes the words (see "Control ring") is still taken, and a first
+   beat from the third edge on waits until the test is done. A batch that is
+   partly received is completed, because
    ``ing_ready`` stays high up to its last beat.
 3. The core finishes every accepted batch through pass 2, the gather dump and
    both output streams. The test starts only when both score-bank buffers are
@@ -344,8 +346,8 @@ its result through the ring.
    partitions 0 to 3 and bit [8] for the top.
 
 Every apply with BIST_START set starts another test, so clear CONTROL in the
-words of your next apply. An apply with BIST_START set while a test runs only
-changes the configuration. The test leaves the SRAMs' contents undefined, which
+words of your next apply. An apply with BIST_START set while BIST_BUSY is set
+only changes the configuration. The test leaves the SRAMs' contents undefined, which
 is harmless because every buffer is free at its end.
 
 Test controller

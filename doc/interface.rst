@@ -209,7 +209,8 @@ A rising edge with ``ring_apply`` high and ``ring_shift`` low applies words 0 to
 ``ring_apply`` high together count as a shift alone. Hold ``ring_apply`` high
 for one edge per apply, because the ring samples it on every edge. Keep
 ``ring_shift`` high for all eight edges of a read, because an edge without it in
-the middle of a read applies the words where they stand and reloads word 7. An
+the middle of a read reloads word 7, and with ``ring_apply`` high also applies
+the words where they stand. An
 apply reaches the core within 8 core cycles of the ring edge that takes it,
 unless it has to wait for the acknowledge of the previous apply to clear (see
 below).
@@ -219,7 +220,7 @@ can take the next one. An apply made after you have read APPLY_BUSY as 0, with
 no apply since, is always taken, and its one-shot bits act exactly once. An
 apply made while APPLY_BUSY is 1 is lost or replaces one that is still waiting,
 so poll APPLY_BUSY between applies that follow each other closely. Releases 1.0
-and 1.1 have no APPLY_BUSY and ask instead for at least 4 ring cycles between
+and 1.1 have no APPLY_BUSY and ask instead for at least 6 ring cycles between
 two applies.
 
 ====  ============  ======  =====================================================
@@ -244,7 +245,7 @@ Bits     Field           Meaning
 =======  ==============  ===========================================================
 0        BIST_DONE       the memory test has finished
 1        BIST_FAIL       the memory test found a fault
-2        BIST_BUSY       the memory test is running
+2        BIST_BUSY       a memory test is requested or running
 3        FRAME_ERR       a misframed batch was seen
 7:4      PART_FAIL       the memory test failed in partition 0 to 3
 8        TOP_FAIL        the memory test failed in the top's SRAMs
@@ -254,7 +255,9 @@ Bits     Field           Meaning
 =======  ==============  ===========================================================
 
 Bits 0 to 8 come from the core through synchronizers, so they lag the core by
-about four ring cycles. APPLY_BUSY and REVISION belong to the ring clock domain.
+about four ring cycles. CLEAR_FRAME_ERR clears FRAME_ERR one core cycle after
+the core takes the words, and a misframed beat from that cycle on sets it
+again. APPLY_BUSY and REVISION belong to the ring clock domain.
 
 APPLY_BUSY follows the handshake that carries an apply into the core. The ring
 edge that takes an apply raises the request to the core, or, while the core
@@ -288,10 +291,10 @@ edge 6 on       no                      sent at once
 While the core is held in reset with a request out, APPLY_BUSY stays 1 until
 the core has been released and has taken the words, and the one-shot bits of
 that apply act after the release (a held BIST_START starts its memory test
-then). A core reset that falls after the core has taken an apply but before the
-ring has seen the acknowledge leaves the request high, so the core takes the
-same words again after the release, one-shot bits included. This follows from
-the RTL and is not simulated. A ring reset clears the
+then). A core reset that asserts after the core has taken an apply and before
+edge 3 of the table above can make the core take the same words again after the
+release, one-shot bits included, or leave it with the reset values. A later core
+reset leaves the reset values. This follows from the RTL and is not simulated. A ring reset clears the
 request and the pending apply, so APPLY_BUSY reads 0 after it, and the core
 keeps the old or the new configuration as a whole (see Resets).
 
@@ -301,7 +304,7 @@ adds one. Each bit is drawn so that a metal change alone can set or clear it
 (see the specification, "Metal-only fixes"). Word 7 resets to 0, so a read that
 begins on the first edge that the ring accepts after a ring reset returns 0,
 REVISION included. Leave one edge without ``ring_shift`` before a read that
-must show the revision.
+must show STATUS. That edge loads every field.
 
 APPLY_BUSY is not checked in capture mode, where the ring runs on the core
 clock.
@@ -401,7 +404,7 @@ Port                 Width  Dir  Function
 ===================  =====  ===  =============================================================
 ``core_clk``         1      in   core clock
 ``shift_clk``        1      in   this partition's shift phase
-``rst_n``            1      in   core reset, synchronous to ``core_clk``, active low
+``rst_n``            1      in   core reset, synchronous to ``core_clk``, active low; the partition takes input from the first edge that samples it high
 ``test_mode``        1      in
 ``scan_en``          1      in
 ``scan_in``          8      in   chains 0 to 7 of this partition
@@ -414,7 +417,7 @@ Port                 Width  Dir  Function
 ``cd_token``         9      out  token index
 ``cd_score``         60     out  candidate j's score in bits [15j+14:15j]
 ``cd_expert``        16     out  candidate j's local expert in bits [4j+3:4j]
-``cd_mask``          4      out  candidate j is present
+``cd_mask``          4      out  candidate j is present; present candidates fill from j = 0, so the mask is 0, 1, 3, 7 or 15
 ``fb_valid``         1      in   keep feedback for one token
 ``fb_token``         9      in   token index
 ``fb_keep``          4      in   candidate j was kept
@@ -424,8 +427,8 @@ Port                 Width  Dir  Function
 ``gd_valid``         1      out  gather dump row valid
 ``gd_expert``        4      out  local expert of the row
 ``gd_list``          256    out  the list, in the gather-list entry format
-``cfg_capacity``     5      in   capacity of the batch whose pass 2 starts, 0 to 16
-``cfg_active``       16     in   active flags of the local experts for that batch
+``cfg_capacity``     5      in   capacity of the batch whose pass 2 starts, 0 to 16, read with ``cfg_pass2_start``, free at other times
+``cfg_active``       16     in   active flags of the local experts for that batch, read with ``cfg_pass2_start``, free at other times
 ``cfg_pass2_start``  1      in   one-cycle pulse: start pass 2 of the oldest waiting batch
 ``cfg_bist_start``   1      in   one-cycle pulse: start the memory test of the score bank
 ``st_buf_free``      1      out  one-cycle pulse: a score-bank buffer was freed

@@ -84,7 +84,8 @@ against the 1,100 allowed.
 ``TOPK_UNITS`` sets the number of top-k units in a partition, from 8 to 16, and
 the block is built with 16. With fewer units pass 1 repeats
 ceil(16/``TOPK_UNITS``) times. At 8 to 15 the turnaround grows to about 1,600
-cycles and a batch is accepted about every 1,300 cycles, which misses the
+cycles and a batch is accepted about every 1,300 cycles on average (at 8 units,
+alternately about 1,040 and 1,540 cycles), which misses the
 throughput target.
 
 Units

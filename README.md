@@ -58,8 +58,8 @@ cells, and keeps the partition as it is, because the function gained two
 fields:
 
 - STATUS bit 9, APPLY_BUSY, tells the software when the control ring can take
-  the next apply. Release 1.1 only asked for 4 ring cycles between applies,
-  and an apply made closer than that could be lost without a trace. An apply
+  the next apply. Release 1.1 asked for 4 ring cycles between applies, which
+  loses an apply in a chain of applies 4 or 5 cycles apart. An apply
   made after APPLY_BUSY has read 0 is always taken, and its one-shot bits act
   once (interface specification, "Control ring").
 - STATUS bits 15 to 12, REVISION, give the block's metal revision, 1 in
