@@ -1,4 +1,7 @@
-include = "signoff/ecr_partition.limits.toml"
+include = [
+  "signoff/ecr_partition.limits.toml",
+  "signoff/ecr_partition.power$variant.toml",
+]
 design = "designs/ecr_partition.json"
 
 # The functional workload by default. The shift workload is a variant with a
@@ -123,13 +126,8 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Power and IR drop on the variant's workload, in the variant's mode
+# Power and IR drop on the variant's workload, in the variant's mode, with
+# the SRAM power of ecr_partition.power.toml or ecr_partition.power-shift.toml
 [power]
 mode = "$power_mode"
 workload = "$workload"
-
-# SRAM power
-# The kit's Liberty gives each score-bank SRAM 3.28 to 3.32 mW on the
-# functional workload and 0.57 to 0.60 mW on the shift workload, where the
-# SRAMs are idle (power check, run part-r03). Both lie at or above the
-# specification's 3 mW active and 0.2 mW idle, so no macro_mw is added.
