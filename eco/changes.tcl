@@ -33,6 +33,25 @@
 #   _55696_/Y     apply_request, and _55695_/Y apply_pending, from the
 #                 inverters on the two flops' QN outputs
 #   hold22654/Y   ring_apply after the first of its two hold buffers
+#   _43077_/Y     the drain state's start condition, into top_bist_start
+#                 and the memory-test state logic
+#   u_ingress.ready_reg$_DFF_P_/QN  !ready_reg
+#   _45190_/B     !rst at the hold muxes' OR2, whose A is !apply_edge
+#   spare_c009_tie/L  the low tie of the cluster beside it
+#
+# The memory test's drain state starts the test on the AND5 that joins the
+# ingress idle terms with the other drain conditions. Release 1.2 also
+# requires ing_ready to be low on that edge, so a spare AO22 with its B
+# inputs on the tie ANDs the AND5's output with ready_reg's QN, and drives
+# every load of the AND5 in its place. ing_ready is ready_reg & rst, and the
+# AND5 already holds rst, so QN serves for !ing_ready.
+#
+# The hold register of the control ring loads on apply_edge & rst, through an
+# OR2 of !apply_edge and !rst that selects the 74 hold muxes. Release 1.2
+# loads on apply_edge alone, so the OR2's B input moves from !rst to the
+# nearest cluster's low tie. Joined to A instead, it loaded !apply_edge's
+# inverter twice and cost the ring_apply path 2 ps in capture mode. The !rst
+# net keeps its other loads.
 #
 # Each gate: name, master, its inputs (pin:INST/PIN for the net on a start
 # pin, as the start has it; gate:NAME for the output of another gate of the
@@ -53,13 +72,17 @@ set eco_gates {
   revision_2   AO22x1_ASAP7_75t_R   {A1 gate:shift A2 pin:_45552_/B B1 gate:shift_n B2 tie} {_45552_/B}
   revision_3   AOI22x1_ASAP7_75t_R  {A1 gate:shift A2 pin:_45553_/B B1 gate:shift_n B2 tie} {}
   revision_3_n INVx2_ASAP7_75t_R    {A gate:revision_3} {_45553_/B}
+  drain_start  AO22x1_ASAP7_75t_R   {A1 pin:_43077_/Y A2 pin:u_ingress.ready_reg$_DFF_P_/QN B1 tie B2 tie} \
+    {u_top_ctrl.top_bist_start$_DFF_P_/D remap13931/A rebuffer6904/A rebuffer6906/A}
 }
 
-# Start pins that move to another start net: the AND3s' C inputs join rst
+# Start pins that move to another start net: the AND3s' C inputs join rst,
+# and the hold muxes' OR2 B input goes to the tie
 set eco_rewires {
   _45547_/C _45547_/A
   _45550_/C _45550_/A
   _45551_/C _45551_/A
   _45552_/C _45552_/A
   _45553_/C _45553_/A
+  _45190_/B spare_c009_tie/L
 }

@@ -50,6 +50,7 @@ except = [
   "eco_r12_revision_0_n", "eco_r12_revision_1", "eco_r12_revision_1_n", "eco_r12_revision_2",
   "eco_r12_revision_3", "eco_r12_revision_3_n", "eco_r12_shift", "eco_r12_shift_n",
   "eco_r12_status_bit9", "spare_c008_low", "spare_c009_low", "spare_c026_low",
+  "_08269_", "_21033_", "_23319_", "eco_r12_drain_start", "spare_c043_low",
 ]
 
 # A metal-only fix adds, removes, resizes and moves no cell
