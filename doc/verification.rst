@@ -374,10 +374,41 @@ The first access after a ring reset, on the third edge after the release, reads
 STATUS at its reset value ``0x0000``, as the interface specification states.
 REVISION reads 1 from the next edge without shift.
 
+The boundary run sees the start of the memory test only through
+``ing_ready`` and the march's length, not at the SRAMs, so a test that
+started up to about 12 cycles early would pass its timing check, though the
+beat check still finds any batch data that such a test overwrites. It cannot
+see the core take the words, and each point runs at the ring and core phase
+it lands on. The unit bench is zero-delay, so it checks the hold register's
+load rule, not a reset that reaches the ring's flops at different times.
+
 The status run reads APPLY_BUSY with ``core_rst_n`` low only in the held apply,
 where the reset moves 300 ps after a ring edge. A core reset that moves close
 to a ring edge is not covered, and neither is capture mode, where the ring runs
 on the core clock and the handshake takes more ring edges.
+
+The memory-test boundary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=bist_boundary`` runs in sign-off as ``+test=ring_bist
++then=bist_boundary``, and alone by its own plusarg. It sweeps the first beat
+of a batch over core edges 1 to 9 after the ring edge that takes an apply
+with BIST_START, once from an idle block and once after a core reset that
+held the apply, counted then from the release. At each point it checks every
+beat of that batch on both streams against the model and STATUS ``0x1001``
+at the end. A batch taken before the test must leave both streams at least
+2,560 core cycles, the length of the march, before ``ing_ready`` rises again,
+and a batch offered later must be taken only after the test. Each sweep must
+find batches taken before the test and then after it, with no change back.
+Both sweeps take the batch before the test up to core edge 5 and after it
+from edge 6. The run simulates about 77,000 ns in about 4 s. Release 1.1's
+RTL fails it at edge 5, where the test overwrites the batch.
+
+The ring's unit bench drives ``ring_apply`` high while ``ring_rst_n`` falls
+1.4 ns before an edge. The hold register must take the words of that edge,
+and of the next one, and the core's configuration must not change. Release
+1.1's RTL fails it, because its hold register loads only while the ring is
+out of reset.
 
 Mutants of the new fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~
