@@ -192,8 +192,12 @@ checks and groups as the sign-off command reports them.
      - moderate
      - New batches stop at the next batch boundary. The accepted batches finish
        and drain through both streams, and then every SRAM is tested.
-       ``ing_ready`` stays low until BIST_DONE.
-     - ``test=ring_bist``
+       ``ing_ready`` stays low until BIST_DONE. The registered ``ing_ready``
+       can still take a first beat on the edge on which batches stop, so the
+       test starts only while ``ing_ready`` is low. Releases 1.0 and 1.1 lack
+       that condition and overwrite a batch whose first beat comes on that
+       edge.
+     - ``test=ring_bist``, ``test=bist_boundary`` (release 1.2)
 
 State of the covering items
 ---------------------------

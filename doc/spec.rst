@@ -350,7 +350,10 @@ Release 1.2, the first metal-only fix
 
 Release 1.2 adds APPLY_BUSY and REVISION to the STATUS word (interface
 specification, "Control ring") by a change of metal on release 1.1's routed
-top. The partition is release 1.1's, unchanged. The flow works as follows.
+top, with two mends of the top's control: the memory test starts only on an
+edge that accepts no first beat, and the ring's hold register loads on every
+apply edge, whatever the ring reset does on it. The
+partition is release 1.1's, unchanged. The flow works as follows.
 
 - ``make eco-start`` checks that the rebuilt routed databases of both levels
   are release 1.1's by the checksums in ``eco/start.md5`` (DEF and ODB of each
@@ -378,8 +381,16 @@ ring_apply after the first of its two hold buffers. Each REVISION bit has its ow
 on !shift for a one (bit 12) and on its cluster's low tie for a zero (bits 13
 to 15). To change a REVISION bit in a later fix, move that one input between
 !shift (net ``eco_r12_shift_n``) and the tie net of the mux's cluster, and
-raise the REVISION value by one in the same way. No gate of the start loses
-its load. The patch used 13 spares:
+raise the REVISION value by one in the same way.
+
+The memory test's drain state starts the test on an AND5 that joins the
+ingress idle terms with its other conditions. A spare AO22, its B inputs on
+the tie, ANDs that output with ready_reg's QN and drives the AND5's four
+loads, so the test starts only while ``ing_ready`` is low. The AND5 already
+holds the core reset, so QN serves for !ing_ready. The hold register's 74
+muxes are selected by an OR2 of !apply_edge and !rst, whose B input moves to
+the low tie of cluster c009. No gate of the start loses its load. The patch
+used 14 spares:
 
 ==============  ========================  ===================  ==========================
 Gate            Spare                     Location (um)        Distance to pin centre (um)
@@ -397,12 +408,14 @@ revision_1_n    ``spare_c009_INVx2_0``    314.334, 9.855       5.1
 revision_2      ``spare_c026_AO22x1_0``   317.925, 27.675      18.7
 revision_3      ``spare_c008_AOI22x1_0``  299.538, 10.125      18.9
 revision_3_n    ``spare_c008_INVx2_0``    296.946, 10.395      13.7
+drain_start     ``spare_c043_AO22x1_0``   319.113, 45.765      5.0
 ==============  ========================  ===================  ==========================
 
-The router rerouted the 27 nets that the patch changed and no other. The
+The router rerouted the 32 nets that the patch changed and no other. The
 masks that changed, from the GDS of releases 1.1 and 1.2 (``make
 eco-masks``), are M2 to M7 and V1 to V6. M1 and every layer below it, V7, M8
-and M9 are unchanged, and so are the partitions' cells (run eco-r01).
+and M9 are unchanged, and so are the partitions' cells (runs eco-r01 and
+eco-r03).
 
 Capture mode clocks the ring's word 7 from the core clock, and its path
 from ring_shift had 27 to 37 ps of setup slack at SS in release 1.1. A first
@@ -414,7 +427,9 @@ their own, left the word-7 bits 14 to 28 ps of slack and every route report
 within 0.2 ps of the start's. APPLY_BUSY takes ring_apply after the first of
 the port's two hold buffers. The whole chain would have made it the slowest
 input of bit 9, and taken from the port's own net it failed sign-off's rule
-that a buffer stands between every port and its logic (run eco-r02).
+that a buffer stands between every port and its logic (run eco-r02). The
+memory-test gate takes ready_reg, a flop, because ``ing_valid`` arrives late
+in the cycle and two weak spares after it missed setup at SS (run eco-r03).
 
 The procedure above did not foresee these points:
 
