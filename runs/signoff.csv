@@ -20,7 +20,7 @@ ecr_partition-shift,excepted_endpoints,0
 ecr_partition-shift,exceptions,5
 ecr_partition-shift,hold_slack_ns,0.008187
 ecr_partition-shift,period_ns,0.7407
-ecr_partition-shift,power_mw,12.0635
+ecr_partition-shift,power_mw,31.6635
 ecr_partition-shift,setup_slack_ns,0.024871
 ecr_partition-shift,synth_cells,56497
 ecr_partition-shift,timed_endpoints,95791
