@@ -52,3 +52,6 @@ eco-r01,8c5e2cd,top,routing,2.4,0.0,4.2,,0,45528,6550.3,"metal-only fix of relea
 release-r03,98ac3f3,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"first release run for release 1.2, clean clone, locked limits beside it; layouts and patch in 13 min, start checksums pass, patched DEF as eco-r01; partition SIGNOFF PASS 30 checks (frozen judged and passed, record 15 of 15) in 31.0 min, 28.9 GiB; shift variant in full SIGNOFF PASS 29 checks in 31.8 min"
 release-r03,98ac3f3,top,routing,,,,,,45528,6550.3,"top's run stopped 3 min in after the design check failed: 13 bench runs, at most 12"
 eco-r02,20f8d5c,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"top's main run with the release bars in release-r03's clone: SIGNOFF FAIL, 30 passed, failed electrical (port_buffers: ring_apply met the patch's inverter ahead of any buffer); frozen, equiv, rtl, bench, gatesim, mutants 90% / 70%, drc, lvs, record 16 of 16 pass; 108 min, 46.7 GiB peak, 2.3 GiB swap; own checks pass but scan toggle; fixed at 8a5fc83 (electrical 19 of 19 and frozen alone pass on its layout)"
+eco-r03,d890549,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"partition of release 1.2 (release 1.1's, frozen judged and passed) with its SRAMs active on the shift workload (2.45 mW added to each); make signoff-partition SIGNOFF_SHIFT_FULL=1 at 29e2055 in the project's build: SIGNOFF PASS 29 checks, shift variant in full SIGNOFF PASS 29 checks, 31.663 mW shift (was 12.063)"
+eco-r03,d890549,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"release 1.2's patch with two mends (memory test only while ing_ready is low, ring hold register on apply_edge alone): 14 spares, 32 nets; tries -126.6 ps (!accept), +0.4 ps, met; SIGNOFF PASS 30 checks (92.6 min, 38.6 GiB) and shift variant in full SIGNOFF PASS 30 checks (84.0 min, 45.9 GiB, 0.2 GiB swap), frozen judged and passed; own checks of make signoff and handoff pass"
+drop-r03,d890549,both,power,,,,,,,,"shift workload with every SRAM active: top 153.7 mW (was 59.0), drop 1.110% VDD / 1.080% VSS; partition 0.053% / 0.052%; both levels at 1.25 times the power 1.45% / 1.42% shift, 2.67% / 2.60% functional; limit 3%; estimates (typical-only SRAM views)"

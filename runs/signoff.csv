@@ -31,25 +31,25 @@ ecr_router,core_area_um2,196194
 ecr_router,die_area_um2,198274
 ecr_router,excepted_endpoints,14962
 ecr_router,exceptions,37
-ecr_router,hold_slack_ns,0.004142
+ecr_router,hold_slack_ns,0.004156
 ecr_router,max_delays_ns,18.2407
 ecr_router,period_ns,0.7407
-ecr_router,power_mw,269.677
-ecr_router,setup_slack_ns,0.002532
-ecr_router,synth_cells,29989
+ecr_router,power_mw,269.678
+ecr_router,setup_slack_ns,0.002539
+ecr_router,synth_cells,30010
 ecr_router,timed_endpoints,65726
-ecr_router,wire_length_um,710760
+ecr_router,wire_length_um,710990
 ecr_router-shift,bench_batch_cycles,1038
 ecr_router-shift,cell_area_um2,6550.31
 ecr_router-shift,core_area_um2,196194
 ecr_router-shift,die_area_um2,198274
 ecr_router-shift,excepted_endpoints,14962
 ecr_router-shift,exceptions,37
-ecr_router-shift,hold_slack_ns,0.004142
+ecr_router-shift,hold_slack_ns,0.004156
 ecr_router-shift,max_delays_ns,18.2407
 ecr_router-shift,period_ns,0.7407
-ecr_router-shift,power_mw,59.0324
-ecr_router-shift,setup_slack_ns,0.002532
-ecr_router-shift,synth_cells,29989
+ecr_router-shift,power_mw,153.674
+ecr_router-shift,setup_slack_ns,0.002539
+ecr_router-shift,synth_cells,30010
 ecr_router-shift,timed_endpoints,65726
-ecr_router-shift,wire_length_um,710760
+ecr_router-shift,wire_length_um,710990
