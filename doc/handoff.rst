@@ -227,10 +227,10 @@ figures; where release 1.0's differ, they follow in brackets.
 
 The views of release 1.2 take its patched top (``build/ecr_router/orfs/results/asap7/ecr_router/eco``)
 and release 1.1's partition. ``make handoff handoff-bad`` passed on the layouts
-of run eco-r02, in the clone of run release-r03, in 1 min 56 s. The top's SPEF
-holds 50,638 nets, 13 more than release 1.1's, which are the nets of the
-patch's gates, and the GDS 190,623,678 bytes. The partition's views are
-release 1.1's.
+of run eco-r03, in the project's build, in 1 min 28 s. The top's SPEF holds
+50,639 nets, 14 more than release 1.1's, which are the nets of the patch's
+gates, and the GDS 190,625,952 bytes. The partition's views are release
+1.1's.
 
 ==========================  ===========================  ===========================
 Figure                      ``ecr_partition``            ``ecr_router``

@@ -12,8 +12,9 @@ part-r04 and top-r05 are the layouts of release 1.0, and part-r05 and top-r06
 those of release 1.1, with spare cells and balanced shift phases. The release
 run of release 1.1 (release-r02, commit e21c459) rebuilt them byte for byte
 and signed them off, as release-r01 did for release 1.0. Release 1.2 keeps the
-partition and changes the top's metal alone (runs eco-r01 and eco-r02). It is
-not yet signed off, so its figures are those of its runs so far.
+partition and changes the top's metal alone (runs eco-r01 to eco-r03). Its
+layouts passed every check of ``make signoff`` in run eco-r03, and it is not
+yet declared, so its figures are those of that run.
 
 Hand-off views
 --------------
@@ -443,13 +444,15 @@ power figures below are estimates (see "What is an estimate").
      - 0.22% VDD (1.53 mV), 0.22% VSS (1.54 mV)
      - part-r05
 
-The two add to at most 2.13%, and 2.67% at 1.25 times the power (run
-drop-r02). On the shift workload the top's drop is 0.42% and the sum 0.45%
-(top-r06, part-r05). The drop in the package, the bumps and anything above
-them is the chip's and comes on top. The block draws 269.7 mW on the
-functional workload and 59.0 mW on the shift workload at the typical corner
-(top-r06, with each partition at its own run's 54.56 and 12.06 mW, and each
-SRAM at least at the specification's figure).
+The two add to at most 2.13%, and 2.67% at 1.25 times the power (runs
+drop-r02 and drop-r03). On the shift workload, where every SRAM is accessed,
+the top's drop is 1.11% VDD and 1.08% VSS, the partition's 0.053%, and the
+sum 1.16%, 1.45% at 1.25 times the power (eco-r03, drop-r03). The drop in the
+package, the bumps and anything above them is the chip's and comes on top.
+The block draws 269.7 mW on the functional workload and 153.7 mW on the shift
+workload at the typical corner (eco-r03, with each partition at its own run's
+54.56 and 31.66 mW, and each SRAM at least at the specification's active
+figure on both workloads).
 
 What is an estimate
 -------------------

@@ -148,8 +148,8 @@ and top-r04, and on those of part-r05 and top-r06 (release 1.1, with spare
 cells), where ``make memory-test memory-test-bad`` ran in the clone of run
 release-r02. On release 1.2's patched top, ``make eco-memory-test
 eco-memory-test-bad`` runs the patched copy of this bench, which expects the
-new STATUS fields, and gave the same figures with STATUS ``0x1001`` (run
-eco-r02).
+new STATUS fields, and gave the same figures with STATUS ``0x1001`` (runs
+eco-r02 and eco-r03).
 
 The memory test passes. BIST_DONE was read 2,676 core cycles after the apply,
 and the final STATUS was ``0x0001``. The SRAMs were accessed on 2,560

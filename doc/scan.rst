@@ -153,7 +153,8 @@ part-r04 and top-r05, and all five faulty inputs fail as they must. On the
 final netlists of part-r05 and top-r06 (release 1.1, with spare cells),
 ``make scan-shift-final`` in the clone of run release-r02 gave the same
 counts, 151,250 bits and 0 failures, and the five faulty inputs failed. So
-did ``make eco-scan-shift-final`` on release 1.2's patched top (run eco-r02). Every
+did ``make eco-scan-shift-final`` on release 1.2's patched top (runs eco-r02 and
+eco-r03). Every
 chain's measured length and polarity equal its listing. The figures below are
 those of the placed netlists, and the final netlists give the same counts with
 0 errors.

@@ -234,7 +234,7 @@ eco-compare: eco-sources
 	  --expect $(ECO_CHANGED_OUTPUTS) --out $(ECO_BUILD)/difference.txt
 
 # Picture of the patched area, with the wires of the fix's nets alone
-ECO_IMAGE_AREA ?= 290 0 340 32
+ECO_IMAGE_AREA ?= 290 0 340 50
 .PHONY: eco-image
 eco-image: $(ECO_ROUTED)
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_ROUTED_LEFS)" DEF=$(ECO_RESULTS)/6_final.def AREA="$(ECO_IMAGE_AREA)" \

@@ -8,14 +8,14 @@ per-expert gather lists until the expert tiles read them over two AXI4-Stream
 ports. It is built in ASAP7 at 1.35 GHz (740.7 ps) as four hardened partitions
 (`ecr_partition`, `u_part0` to `u_part3`, 8 SRAMs each) and a top with 10 SRAMs,
 with staggered-clock scan and memory BIST. Release 1.2 adds two fields to the
-control ring's STATUS word by a change of metal alone on release 1.1's routed
-top.
+control ring's STATUS word and mends two faults of the top's control, by a
+change of metal alone on release 1.1's routed top.
 
 ![Routed top: four partitions in a row over the strip of the top's logic and SRAMs](doc/images/ecr_router_routed.png)
 
 The picture is the routed top of run top-r06 (release 1.1), drawn by
 `make top-image TOP_STAGE=6_final`. Release 1.2 differs from it in the wires
-of 27 nets (see [Release 1.2](#release-12)). The routed partition of run part-r05,
+of 32 nets (see [Release 1.2](#release-12)). The routed partition of run part-r05,
 drawn by `make partition-routed-image`, is in
 [doc/images/ecr_partition_routed.png](doc/images/ecr_partition_routed.png).
 
@@ -28,34 +28,32 @@ release-r01), stays as it is. Both can be rebuilt from their commits (see
 [Release](#release)).
 
 Release 1.2, a metal-only fix of release 1.1's routed top, is built from
-commit 57ebb34 and is not yet declared, because no release run of one commit
-has passed at both levels with both shift variants:
+commit d890549 and signed off at both levels with both workloads, but not
+yet declared, because its release run (`make signoff
+SIGNOFF_RELEASE=--release` in a clean clone of one commit) has not been made.
+Run eco-r03 ran the steps of `make signoff` on its layouts in the project's
+build, the partition's runs at commit 29e2055 and the top's at d890549, one
+sign-off run at a time, each shift variant in full:
 
-- Release-r03, `make signoff SIGNOFF_RELEASE=--release` of commit 98ac3f3 in
-  a clean clone, passed the partition with the release bars (30 checks,
-  frozen and record included) and its shift variant in full (29 checks),
-  and failed the top's design check on 13 bench runs, one over sign-off's
-  12. It was stopped there.
-- Eco-r02, in the same clone at commit 20f8d5c, which runs the status test
-  within the ring reset run, ran the top's main run with the release bars.
-  It passed 30 checks, frozen, equiv, rtl, bench, gate-level simulation,
-  mutants, drc, lvs, drop and record among them, and failed electrical,
-  because the patch's inverter on ring_apply sat ahead of the port's first
-  buffer. The project's own checks passed on the same layouts, but the scan
-  toggle rate, which needs the shift variant.
-- Commit 8a5fc83 takes ring_apply after that buffer, with capture-mode setup
-  of the word-7 bits at +14.0 ps or more at SS, and the frozen check passes
-  on its layout. Sign-off's electrical check passes on it too (19 of 19, run
-  alone), and its other checks have not run on that layout.
+    SIGNOFF PASS ecr_partition: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ecr_partition-shift: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ecr_router: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ecr_router-shift: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The top's shift variant in full, one release run of one commit, and CI on
-that commit are still to come.
+The lock check compared the locked limits in every run, and the frozen check
+was judged and passed at both levels against release 1.1's databases. The
+project's own checks of `make signoff` passed on the same layouts with their
+bad inputs: the scan toggle rate, the routed check, flat timing, the memory
+test of all 42 SRAMs and the shift simulation of all 40 chains on the final
+netlists, the spare-cell lists, the start's checksums and the changed masks.
+`make handoff handoff-bad` passed too. CI passed on commit 90026e7, which
+first ran release 1.2's steps, in 75 minutes (4,524 s).
 
 ### Release 1.2
 
 Release 1.2 changes release 1.1's routed top in metal alone, through its spare
 cells, and keeps the partition as it is, because the function gained two
-fields:
+fields and two faults of the top were found:
 
 - STATUS bit 9, APPLY_BUSY, tells the software when the control ring can take
   the next apply. Release 1.1 asked for 4 ring cycles between applies, which
@@ -66,42 +64,59 @@ fields:
   release 1.2 and 0 before, so that the software and the chip's test
   programme can tell the revisions apart. Each bit is drawn so that a later
   metal-only fix can set or clear it by moving one input.
+- The memory test starts only while `ing_ready` is low. In release 1.1 a
+  batch whose first beat came on the edge after batches were stopped was
+  taken and then overwritten by the test, with no status bit to show it.
+- The control ring's hold register loads on every edge that takes an apply,
+  whatever the ring reset does on it. In release 1.1 a ring reset that
+  asserted on that edge could leave part of the register at the old words
+  while the request still rose, so the core took a mixed configuration.
+
+Sign-off's shift workload now counts every SRAM as active, at the
+specification's 3 mW in the partitions and 2 mW in the top, because the SRAM
+clock gates take `scan_en` and the chip enables come from scan flops, so the
+SRAMs are accessed while the chains shift. The block's shift power rose from
+59.0 to 153.7 mW, and the drop of both levels at 1.25 times that power from
+0.57% to 1.45% (run drop-r03). The layouts did not change for it.
 
 Release 1.1's RTL, scripts and layouts are frozen, so the flow rebuilds release
 1.1's routed databases, and `make eco-start` stops unless their checksums are
-release 1.1's. The RTL change and the tests' new values are patches in `eco/`
-that `make eco-sources` applies to a copy. `make eco-patch` places 13 gates on
-spares of three clusters beside the ring's flops, changes 27 nets and routes
-them again with no placement step. The fix changed the masks M2 to M7 and V1
+release 1.1's. The RTL changes and the tests' new values are patches in `eco/`
+that `make eco-sources` applies to a copy. `make eco-patch` places 14 gates on
+spares of four clusters beside the ring's flops and the memory-test control,
+changes 32 nets and routes them again with no placement step. The fix changed the masks M2 to M7 and V1
 to V6 (`make eco-masks`, from the GDS of releases 1.1 and 1.2). The base
 layers, M1, V7, M8, M9 and the partitions are those of release 1.1. The
 specification's "Metal-only fixes" records the fix and what its procedure
-had not foreseen, and runs/eco-r01.rst its tries. The routed repair runs of
+had not foreseen, and runs/eco-r01.rst and runs/eco-r03.rst its tries. The routed repair runs of
 release 1.1's top now write their violation reports under names of their
 own, and the routed check reads all of them.
 
 ![The patched area of the top: the fix's wires alone over the cells](doc/images/ecr_router_eco_area.png)
 
-The picture, drawn by `make eco-image`, shows 50 by 32 um around the ring's
-word-7 flops with only the 27 changed nets' wires.
+The picture, drawn by `make eco-image`, shows 50 by 50 um with only the 32
+changed nets' wires, the ring's word-7 flops at the bottom and the
+memory-test gate near the top.
 
-| Figure | Release 1.1 (release-r02) | Release 1.2 (eco-r02, commit 20f8d5c) |
+| Figure | Release 1.1 (release-r02) | Release 1.2 (eco-r03, commit d890549) |
 |---|---|---|
 | Setup, top, SS, worst of all modes | +2.5 ps | +2.5 ps |
 | Hold, top, FF, worst of all modes | +4.1 ps | +4.2 ps |
-| Capture-mode setup of STATUS bits 9 and 12 to 15, SS | +26.8 to +37.4 ps | +14.4 to +28.3 ps (+14.0 to +28.1 ps at 8a5fc83) |
+| Capture-mode setup of STATUS bits 9 and 12 to 15, SS | +26.8 to +37.4 ps | +14.0 to +28.1 ps at commit 8a5fc83 (eco-r02), not measured again; the worst capture-mode setup stays +2.5 ps |
 | Static drop, top, functional | 1.92% VDD, 1.86% VSS | 1.92% VDD, 1.86% VSS |
 | Power, top, functional | 269.7 mW | 269.7 mW |
-| Cells, top, placed / synthesized | 45,528 / 29,989 | 45,528 / 30,133 (no cell added, removed, resized or moved) |
-| Frozen check against release 1.1 | not applicable | passed at both levels (release-r03, eco-r02) |
+| Power, block, shift workload | 59.0 mW (SRAMs at their Liberty figures) | 153.7 mW (every SRAM active) |
+| Cells, top, placed / synthesized | 45,528 / 29,989 | 45,528 / 30,010 (no cell added, removed, resized or moved) |
+| Frozen check against release 1.1 | not applicable | passed at both levels, 33 nets rerouted |
 | Masks changed | | M2 to M7, V1 to V6 |
-| Free spares, top | 1,260 | 1,247 (13 used) |
+| Free spares, top | 1,260 | 1,246 (14 used) |
 | Memory test of all 42 SRAMs | STATUS 0x0001 | STATUS 0x1001 |
 | Coverage, top, lines / branches | 99.2% / 97.4% | 99.5% / 97.7% |
 | Mutants caught, top, all / control | 90% / 70% | 90% / 70% |
 
-The RTL is frozen at commit cb54675. Release 1.2's RTL change is
-`eco/rtl.patch`, for the reason above, and no other RTL change came with it.
+The RTL is frozen at commit cb54675. Release 1.2's RTL changes are
+`eco/rtl.patch`, for the reasons above, and no other RTL change came with
+them.
 
 ### Release 1.1
 
@@ -156,45 +171,56 @@ in 51 minutes (3,042 s).
 The RTL is frozen at commit cb54675. From there on an RTL change needs a
 reason from a report, a review or a failing test. Release 1.1 made none.
 
+### Targets
+
+The table gives release 1.2's figures, from run eco-r03 on its layouts
+(commits 29e2055 for the partition's runs and d890549 for the top's) and
+drop-r03 for the drop of both levels. The placement figures
+(hold cells, SLVT share, utilization, die areas) are release 1.1's, which
+the metal-only fix keeps, since no cell was added, removed, resized or
+moved.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | release-r02 (sign-off goals) |
-| Setup, partition, every mode, SS / TT / FF | met | +24.9 / +144.0 / +206.5 ps (func and capture); shift +4,939 ps at SS | release-r02 |
-| Hold, partition, every mode, SS / TT / FF | met | +18.2 / +14.8 / +8.2 ps (worst of all modes) | release-r02 |
-| Setup, top, every mode, SS / TT / FF | met | +2.5 / +112.6 / +159.7 ps (func and capture); shift +87.1 ps at SS | release-r02 |
-| Hold, top, every mode, SS / TT / FF | met | +20.7 / +13.7 / +4.1 ps (worst of all modes) | release-r02 |
-| Input-port budgets of the top | as sign-off reads them | met in every mode and corner, worst `act_in[517]` hold at FF +4.1 ps; the route report reads the same | release-r02 |
-| Clock slew at the register pins, TT | at most 60 ps | 25.7 ps partition, 32.8 ps top | release-r02 |
-| Port registers from the mean | within 37 ps | 20.2 ps partition, 19.2 ps top (SS) | release-r02 |
-| Bus crossing latency | at most 7 cycles | 6 cycles, checked every cycle by the testbench | release-r02 (sign-off bench) |
-| Static drop, partition | 0.4% | 0.22% functional, 0.035% shift workload | release-r02 |
-| Static drop, top | 2.0% | 1.92% VDD, 1.86% VSS functional; 0.42% VDD, 0.41% VSS shift workload | release-r02 |
-| Drop of both levels at 1.25 times the power | 3% | 2.67% VDD, 2.60% VSS functional; 0.57% / 0.56% shift | drop-r02 (from release-r02's figures) |
+| Batch time, sustained workload | at most 1,100 cycles | 1,038 cycles | eco-r03 (sign-off goals) |
+| Setup, partition, every mode, SS / TT / FF | met | +24.9 / +144.0 / +206.5 ps (func and capture); shift +4,939 ps at SS | eco-r03 |
+| Hold, partition, every mode, SS / TT / FF | met | +18.2 / +14.8 / +8.2 ps (worst of all modes) | eco-r03 |
+| Setup, top, every mode, SS / TT / FF | met | +2.5 / +113.0 / +159.6 ps (func and capture); shift +87.1 ps at SS | eco-r03 |
+| Hold, top, every mode, SS / TT / FF | met | +20.7 / +13.8 / +4.2 ps (worst of all modes) | eco-r03 |
+| Input-port budgets of the top | as sign-off reads them | met in every mode and corner, worst `act_in[517]` hold at FF +4.2 ps; the route report reads the same | eco-r03 |
+| Clock slew at the register pins, TT | at most 60 ps | 25.7 ps partition, 32.8 ps top | eco-r03 |
+| Port registers from the mean | within 37 ps | 20.2 ps partition, 19.2 ps top (worst corner) | eco-r03 |
+| Bus crossing latency | at most 7 cycles | 6 cycles, checked every cycle by the testbench | eco-r03 (sign-off bench) |
+| Static drop, partition | 0.4% | 0.22% functional, 0.053% shift workload | eco-r03 |
+| Static drop, top | 2.0% | 1.92% VDD, 1.86% VSS functional; 1.11% VDD, 1.08% VSS shift workload | eco-r03 |
+| Drop of both levels at 1.25 times the power | 3% | 2.67% VDD, 2.60% VSS functional; 1.45% / 1.42% shift | drop-r03 (from eco-r03's figures) |
+| Power, functional / shift workload, TT | | 269.7 / 153.7 mW, each SRAM at least at its active figure | eco-r03, drop-r03 |
 | Hold cells | under 7% of the block's cell area | 2.96% of the block (2.13% partition, 7.98% of the top's own) | release-r02 |
 | SLVT share | at most 28% of the block's cells | 4.3% | release-r02 |
 | Partition utilization after routing | 62% | 61.6% | release-r02 |
-| Partition die area | at most 35,000 um2 | 34,990 um2 (152.82 x 228.96 um) | release-r02 |
-| Top die area | at most 198,500 um2 | 198,274 um2 (668.196 x 296.73 um) | release-r02 |
-| Shift phase skew at the flops, SS / FF | within 120 ps | phase 0: 34.9 / 51.3 ps; phases 1 to 3: 31.2 / 24.8 ps | `make flat-timing`, release-r02 |
-| Shift phase spacing, SS / FF | 2.5 ns within 250 ps | means 2,470 to 2,518 ps / 2,496 to 2,505 ps; worst flop pairs 2,439 to 2,549 ps / 2,463 to 2,540 ps | `make flat-timing`, release-r02 |
-| Scan data toggle rate of the shift workload | 50% on every chain | 0.499 to 0.501 of the shift pulses (each chain's quietest flop) | `make scan-toggle`, release-r02 |
-| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, STATUS 0x0001 | `make memory-test`, release-r02 |
-| Shift simulation, final netlists | every chain | 40 chains, every bit checked, 0 errors | `make scan-shift-final`, release-r02 |
-| Spare cells | in the base layers, listed for a metal-only ECO | 1,104 in the partition, 1,260 in the top, all free | `make spare-list`, release-r02 |
-| Line and branch coverage | 90% | 99.2% lines, 97.4% branches (top); 99.1% / 98.4% (partition) | release-r02 |
-| Mutants caught, all / control | 85% / 70% | 90% / 70% top; 93.3% / 85% partition | release-r02 |
-| Cells, partition | 68,000 planned | 56,285 logic cells, 65,239 placed | release-r02 |
-| Cells, top | 30,000 planned | 29,953 logic cells, 45,528 placed | release-r02 |
-| Cells in all | 4 x 68,000 + 30,000 planned | 255,093 logic cells | release-r02 |
-| SRAMs | 42 | 32 in the partitions, 10 in the top | release-r02 |
+| Partition die area | at most 35,000 um2 | 34,990 um2 (152.82 x 228.96 um) | release-r02, eco-r03 |
+| Top die area | at most 198,500 um2 | 198,274 um2 (668.196 x 296.73 um) | release-r02, eco-r03 |
+| Shift phase skew at the flops, SS / FF | within 120 ps | phase 0: 34.9 / 51.3 ps; phases 1 to 3: 31.2 / 24.8 ps | `make flat-timing`, eco-r03 |
+| Shift phase spacing, SS / FF | 2.5 ns within 250 ps | means 2,470 to 2,518 ps / 2,496 to 2,505 ps; worst flop pairs 2,439 to 2,549 ps / 2,463 to 2,540 ps | `make flat-timing`, eco-r03 |
+| Scan data toggle rate of the shift workload | 50% on every chain | 0.499 to 0.501 of the shift pulses (each chain's quietest flop) | `make scan-toggle`, eco-r03 |
+| Memory test of all 42 SRAMs, final netlists | every SRAM tested | 42 tested, STATUS 0x1001 | `make eco-memory-test`, eco-r03 |
+| Shift simulation, final netlists | every chain | 40 chains, 151,250 bits, 0 errors | `make eco-scan-shift-final`, eco-r03 |
+| Spare cells | in the base layers, listed for a metal-only ECO | 1,104 free in the partition, 1,246 in the top (14 used by the fix) | `make spare-list`, eco-r03 |
+| Line and branch coverage | 90% | 99.5% lines, 97.7% branches (top); 99.1% / 98.4% (partition) | eco-r03 |
+| Mutants caught, all / control | 85% / 70% | 90% / 70% top; 93.3% / 85% partition | eco-r03 |
+| Cells, partition | 68,000 planned | 56,285 logic cells, 65,239 placed | eco-r03 |
+| Cells, top | 30,000 planned | 29,974 logic cells, 45,528 placed | eco-r03 |
+| Cells in all | 4 x 68,000 + 30,000 planned | 255,114 logic cells | eco-r03 |
+| SRAMs | 42 | 32 in the partitions, 10 in the top | eco-r03 |
 
-Every figure of the table comes from release-r02, the release run of
-commit e21c459 in a clean clone, and drop-r02 adds its two levels' drop
-figures. Its layouts are byte for byte those of runs part-r05 and top-r06,
-whose records give the same figures with more detail. The commits of release
-1.2 leave release 1.1's sources, scripts and layouts as they are, and the
-flow rebuilds them byte for byte (eco-r01, release-r03). runs/runs.csv lists
-every run with its commit.
+Release 1.1's figures are in runs/release-r02.rst and drop-r02, and differ
+from these in the shift workload's power and drop (59.0 mW, 0.57% and 0.56%
+at 1.25 times, with the SRAMs at their Liberty figures), in the top's
+logic cells (29,953), coverage (99.2% / 97.4%) and memory-test STATUS
+(0x0001), and by at most 0.4 ps in timing. The commits of release 1.2 leave
+release 1.1's sources, scripts and layouts as they are, and the flow rebuilds
+them byte for byte (eco-r01, release-r03, eco-r03). runs/runs.csv lists every
+run with its commit.
 
 Sixteen top-k units give 56,300 cells a partition, short of the planned 68,000.
 `TOPK_UNITS` stays at 16, which is the top of its range. Nothing is padded and
@@ -208,12 +234,15 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 
 ### What is open
 
-- Release 1.2 is not declared. Its top's shift variant has not run in full,
-  no release run of one commit has passed at both levels, and CI has not run
-  on that commit yet. Release-r03 (commit 98ac3f3) passed the partition and
-  stopped at the top's design check, and eco-r02 (commit 20f8d5c) ran the
-  top's main run with the release bars and the own checks in the same clone.
-- The top's setup slack at SS is +2.4 ps (eco-r02; +2.5 ps in release-r02),
+- Release 1.2 is not declared. Every check of `make signoff` passed on its
+  layouts (eco-r03), but no release run (`SIGNOFF_RELEASE=--release`, in a
+  clean clone of one commit) has been made of them, and CI has not run on
+  commit d890549 or later.
+- The memory-test boundary run sees the start of the test only through
+  `ing_ready` and the march's length, and the ring's unit bench is zero-delay,
+  so it checks the hold register's load rule, not a reset that reaches the
+  ring's flops at different times (doc/verification.rst).
+- The top's setup slack at SS is +2.5 ps (eco-r03 and release-r02),
   against +21.4 ps in release 1.0. The worst path runs between two registers
   of `u_merge` through buffers that the routed capture repair added for hold,
   which sees the port budgets as sign-off does and pads more ends (hold cells
@@ -222,26 +251,24 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 - The equivalence checker could not relate the registers of the patched
   routed top to the RTL in three tries (tools/README.rst), so sign-off's equiv
   and rtl checks prove that netlist, in CI too (`make eco-signoff-equiv`).
-- Sign-off's frozen check counts a V1 via under M1, so the 24 nets that the
+- Sign-off's frozen check counts a V1 via under M1, so the 29 nets that the
   patch connects are listed under its `except`, each for VIA12s alone, and
   `make eco-masks` shows that the M1 mask did not change
   (signoff/ecr_router.toml).
 - Word 7 resets to 0, so a read that begins on the first edge that the ring
   accepts after a ring reset shows REVISION as 0 (interface specification,
-  "Control ring"). A core reset that falls between the core taking an apply
-  and the ring seeing its acknowledge makes the core take the words again,
-  one-shot bits included, as in earlier releases; this follows from the RTL
-  and is not simulated.
+  "Control ring"). A core reset that asserts after the core has taken an
+  apply and before edge 3 of the interface's APPLY_BUSY table can make the
+  core take the words again after the release, one-shot bits included, as in
+  earlier releases; this follows from the RTL and is not simulated.
 - The top's sign-off run needs more memory than the machine's 47.2 GiB when
   the mutant check's two synthesis passes (16.7 and 17.0 GB) meet beside the
   command's own process (14.7 GB). The sign-off machine has a 32 GiB swap file
   for that case, and `make signoff` stops before the top's run when memory and
   swap come to less than 72 GiB (runs/memory-r02.rst).
-- CI took 59 minutes (3,567 s) on commit 4864893, release 1.1's records,
-  inside its limit of 180 but above the 30 aimed at. Release 1.2's steps add
-  the patched sources' benches, the patch and its checks, and sign-off's equiv
-  and rtl checks on the patched top, about 25 minutes by their times in
-  eco-r01 and eco-r02. The mutants of the fix (27 minutes) run outside CI.
+- CI took 75 minutes (4,524 s) on commit 90026e7, with release 1.2's steps,
+  inside its limit of 180 but above the 30 aimed at. The mutants of the fix
+  (27 minutes) run outside CI.
 - The partition's SRAM clocks come 41 to 49 ps after the registers that write
   them at SS (route report of part-r05; 45 to 54 ps in part-r04), where the
   clock tree step aims for about 50 ps ahead. SRAM setup and hold are met.
@@ -252,7 +279,7 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
   clock tree from an equal placed database in an earlier run (top-r03), while
   clean clones rebuild the routed top exactly. The cause was not found.
 - The drop of both levels together is a sum of the two levels' worst points
-  (drop-r02), not a run of both levels flat, and it is static only.
+  (drop-r03), not a run of both levels flat, and it is static only.
 
 ## Running it
 
@@ -286,8 +313,8 @@ patched RTL, which must differ (`make eco-compare`), and sign-off's equiv and
 rtl checks on the patched top (`make eco-signoff-equiv`). Each step's log is
 in `build/ci/`. CI ran `.ci/run` on a clean checkout of commit e21c459, the
 release 1.1 commit, and passed all 20 steps in 51 minutes (3,042 s), and on
-commit 4864893 in 59 minutes (3,567 s). The steps of release 1.2 have not yet
-run in CI.
+commit 4864893 in 59 minutes (3,567 s). With release 1.2's steps it passed
+on commit 90026e7 in 75 minutes (4,524 s).
 
 The whole sign-off is
 
@@ -314,8 +341,10 @@ levels' main runs, which compare every figure with runs/signoff.csv, stops at
 once unless the lock comparison passed, and runs the shift workload in full;
 without it, each run writes its figures there (`--record`). In release-r02
 the whole target took 4 hours 6 minutes, 11 minutes of it for both layouts; in
-release-r03 both layouts and the patch took 13 minutes, and the top's main run
-108 minutes in eco-r02.
+release-r03 both layouts and the patch took 13 minutes. In eco-r03 the
+partition's two runs took about 30 minutes each at 8 threads, and the top's
+93 and 84 minutes at 4 threads, with a machine peak of 45.9 GiB and 0.2 GiB
+of swap.
 
 The views for chip integration are built by
 
@@ -332,8 +361,8 @@ Other targets: `make eco-image` (the picture of the patched area),
 Release 1.2 is not yet declared (see [State](#state)). It will be the commit
 whose `make signoff SIGNOFF_RELEASE=--release` passes at both levels in a clean
 clone, with both shift variants in full. `make signoff-layouts` in a clean
-clone of commit 57ebb34 or later builds release 1.1's layouts, checks them
-against release 1.1's checksums and applies the patch.
+clone of commit d890549 or later builds release 1.1's layouts, checks them
+against release 1.1's checksums and applies the patch with both mends.
 
 ### Release 1.1 sign-off
 
