@@ -172,6 +172,9 @@ hand-off                    ``make handoff handoff-bad`` passed in 1 min 28 s; t
                             50,639 nets, 14 more than release 1.1's, the GDS 190,625,952 bytes
 ==========================  ======================================================================
 
+A second ``make eco-patch`` into another folder, after the sign-off runs,
+wrote the same patched DEF (MD5 ``16afb60e...``) and the same records of
+spares and connections.
+
 Not run here: the release bars and a clean clone, so release 1.2 is not
-declared from this run, and CI on these commits. The patched DEF's
-repeatability was not checked again on this machine.
+declared from this run, and CI on these commits.
