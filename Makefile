@@ -15,6 +15,7 @@ help:
 	@echo "Sign-off:  signoff signoff-partition signoff-top signoff-layouts signoff-memory"
 	@echo "           scan-toggle scan-toggle-bad partition-signoff-layout partition-routed-image"
 	@echo "Hand-off:  handoff handoff-bad"
+	@echo "Synthesis: netlist-summary-bad"
 	@echo "Top:       top-synth top-floorplan top-place top-report top-image top-ir top-early top-check-floorplan"
 	@echo "Function:  unit bench function-top function-partition scan-shift scan-shift-bad"
 	@echo "Proofs:    equiv-partition equiv-top equiv-bad"
@@ -25,6 +26,7 @@ help:
 	@echo "Checks:    check-floorplan check-floorplan-bad"
 
 include tools/tools.mk
+include flow/common/summary.mk
 include flow/ecr_partition/rules.mk
 include flow/ecr_router/rules.mk
 include eco/eco.mk

@@ -92,9 +92,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/design.json $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_PART_L
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(ECO_SYNTH)/stages \
 	NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(ECO_SYNTH)/synth.log; exit 1)
-	python3 $(PROJECT_ROOT)/flow/common/netlist_summary.py $@ $(TOP_KIT) $(call TOP_PART_LIB,SS) > $(ECO_SYNTH)/summary.txt 2>&1 \
-	  || echo "eco-synth: the netlist summary failed, see $(ECO_SYNTH)/summary.txt"
-	@cat $(ECO_SYNTH)/summary.txt
+	@$(call NETLIST_SUMMARY,$@,$(ECO_SYNTH)/summary.txt,$(call TOP_PART_LIB,SS),eco-synth)
 
 # Free spares of the start
 ECO_START_SPARES := $(ECO_BUILD)/start_spare_cells.csv

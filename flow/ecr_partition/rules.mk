@@ -47,7 +47,7 @@ $(PART_NETLIST): $(PART_RTL) $(PROJECT_ROOT)/constraints/ecr_partition/func.sdc 
 	SYNTH_DONT_USE="$(PART_DONT_USE)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/ecr_partition/func.sdc \
 	NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(PART_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(PART_SYNTH)/synth.log; exit 1)
-	python3 $(PROJECT_ROOT)/flow/common/netlist_summary.py $@ $(ASAP7_DIR) | tee $(PART_SYNTH)/summary.txt
+	@$(call NETLIST_SUMMARY,$@,$(PART_SYNTH)/summary.txt,,partition-synth)
 
 # Layout through placement, in the stock flow with the project's hooks
 PART_ORFS = $(MAKE) --no-print-directory -C $(PART_BUILD) \

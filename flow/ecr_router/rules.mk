@@ -70,9 +70,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_PART_LEF) $(call TOP
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(TOP_STAGES) \
 	NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
-	python3 $(PROJECT_ROOT)/flow/common/netlist_summary.py $@ $(TOP_KIT) $(call TOP_PART_LIB,SS) > $(TOP_SYNTH)/summary.txt 2>&1 \
-	  || echo "top-synth: the netlist summary failed, see $(TOP_SYNTH)/summary.txt"
-	@cat $(TOP_SYNTH)/summary.txt
+	@$(call NETLIST_SUMMARY,$@,$(TOP_SYNTH)/summary.txt,$(call TOP_PART_LIB,SS),top-synth)
 
 # Layout through placement, in the stock flow with the top's hooks
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) \
