@@ -12,7 +12,7 @@ help:
 	@echo "           top-cts top-grt top-route top-final top-route-report"
 	@echo "Routed:    routed-check routed-check-bad flat-timing flat-timing-bad"
 	@echo "           memory-test memory-test-bad scan-shift-final spare-list spare-list-bad"
-	@echo "Sign-off:  signoff signoff-partition signoff-top signoff-layouts signoff-memory"
+	@echo "Sign-off:  signoff signoff-partition signoff-top signoff-layouts signoff-memory signoff-memory-bad"
 	@echo "           scan-toggle scan-toggle-bad partition-signoff-layout partition-routed-image"
 	@echo "Hand-off:  handoff handoff-bad"
 	@echo "Synthesis: netlist-summary-bad"

@@ -81,6 +81,13 @@ SIGNOFF_SHIFT_FLAGS = --record
 # mutant check's two 16-17 GB proof builds and the command's own 14.7 GB
 # process met, beside the other checks, at more than the machine's memory
 SIGNOFF_TOP_MIN_GIB ?= 72
+# Where the machine has less, make signoff adds a swap file of the missing
+# size (as root, with SIGNOFF_SWAP_RESERVE_GIB left free for the build);
+# SIGNOFF_ADD_SWAP=0 makes it stop instead
+SIGNOFF_ADD_SWAP ?= 1
+SIGNOFF_SWAP_FILE ?= /var/tmp/ecr_router_signoff.swap
+SIGNOFF_SWAP_RESERVE_GIB ?= 20
+SIGNOFF_MEMORY = bash $(PROJECT_ROOT)/scripts/signoff_memory.sh
 
 # The layouts that sign-off judges, built as CI builds them, each level at
 # the thread count of its runs of record; on a built tree the flow's stages
@@ -94,12 +101,35 @@ signoff-layouts:
 	$(MAKE) eco-start eco-sources eco-synth NUM_CORES=4
 	$(MAKE) eco-final top-route-report TOP_REPORT_DB=$(ECO_ROUTED) NUM_CORES=4
 
-# Stops before a run that the machine's memory and swap can't hold
+# Judged before any sign-off run, so that a machine that can't hold the
+# top's run stops at once and not after the partition's runs
 signoff-memory:
-	@awk -v need=$(SIGNOFF_TOP_MIN_GIB) '/^(MemTotal|SwapTotal):/ { kib += $$2 } \
-	  END { gib = kib / 1048576; \
-	    if (gib < need) { printf "signoff-memory: %.1f GiB of memory and swap, the top needs %d\n", gib, need; exit 1 } \
-	    printf "signoff-memory: %.1f GiB of memory and swap, at least %d\n", gib, need }' /proc/meminfo
+	$(SIGNOFF_MEMORY) $(SIGNOFF_TOP_MIN_GIB) $(SIGNOFF_SWAP_FILE) $(SIGNOFF_ADD_SWAP) $(SIGNOFF_SWAP_RESERVE_GIB)
+
+# A machine short of memory must fail where swap may not be added, and where
+# there is no room for it, and must be left without a new file
+.PHONY: signoff-memory-bad
+SIGNOFF_MEMORY_BAD := $(PROJECT_ROOT)/build/signoff_memory_bad
+signoff-memory-bad:
+	@rm -rf $(SIGNOFF_MEMORY_BAD) && mkdir -p $(SIGNOFF_MEMORY_BAD)
+	@set -e; \
+	expect_failure() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  if $(SIGNOFF_MEMORY) "$$@" > $(SIGNOFF_MEMORY_BAD)/$$name.log 2>&1; then \
+	    echo "signoff-memory-bad: $$name passed, but must fail"; exit 1; \
+	  elif grep -Eq "FAIL.*($$reason)" $(SIGNOFF_MEMORY_BAD)/$$name.log; then \
+	    echo "signoff-memory-bad: $$name failed as it must"; \
+	  else \
+	    echo "signoff-memory-bad: $$name failed for another reason:"; cat $(SIGNOFF_MEMORY_BAD)/$$name.log; exit 1; \
+	  fi; \
+	  if [ -e $(SIGNOFF_MEMORY_BAD)/bad.swap ]; then \
+	    echo "signoff-memory-bad: $$name left a swap file"; exit 1; \
+	  fi; \
+	}; \
+	expect_failure no_adding "allow make to add it" 100000 $(SIGNOFF_MEMORY_BAD)/bad.swap 0 $(SIGNOFF_SWAP_RESERVE_GIB); \
+	expect_failure no_room "GiB free, less than|needs root" 100000 $(SIGNOFF_MEMORY_BAD)/bad.swap 1 $(SIGNOFF_SWAP_RESERVE_GIB); \
+	expect_failure usage "usage" 100000 $(SIGNOFF_MEMORY_BAD)/bad.swap; \
+	echo "signoff-memory-bad: every short machine failed"
 
 # Compares the locked limits before any run; a release stops unless the
 # comparison passed, so that both levels' lock checks compare them too
@@ -115,8 +145,9 @@ signoff-partition: signoff-lock signoff-layouts
 	signoff run signoff/ecr_partition.toml -j $(SIGNOFF_PART_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/ecr_partition.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_PART_CORES) $(SIGNOFF_SHIFT_FLAGS)
 
-signoff-top: signoff-partition
+signoff-top:
 	$(MAKE) signoff-memory
+	$(MAKE) signoff-partition
 	signoff run signoff/ecr_router.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/ecr_router.toml $(SIGNOFF_SHIFT) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_SHIFT_FLAGS)
 
@@ -138,6 +169,7 @@ scan-toggle-bad:
 	else echo "scan-toggle-bad: failed as it must"; fi
 
 signoff: signoff-top
+	$(MAKE) signoff-memory-bad
 	$(MAKE) scan-toggle scan-toggle-bad
 	$(MAKE) routed-check routed-check-bad
 	$(MAKE) flat-timing flat-timing-bad

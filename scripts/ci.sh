@@ -63,6 +63,10 @@ step unit $make_cmd unit
 step bench $make_cmd bench
 step eco-function $make_cmd eco-unit eco-bench
 
+# The netlist summary of each synthesis step and the memory guard of the
+# top's sign-off, on bad inputs that must stop them
+step guards-bad $make_cmd netlist-summary-bad signoff-memory-bad
+
 # Sign-off's function checks
 # They run alone, because the mutant proofs at the top take up to 16 GB each,
 # two at a time.
