@@ -34,9 +34,10 @@ Fix
 ---
 
 The sign-off machine has a 32 GiB swap file beside its 47.2 GiB of memory.
-Before the top's run, ``make signoff`` checks that memory and swap together
-come to at least ``SIGNOFF_TOP_MIN_GIB`` (72 GiB) and stops otherwise
-(``make signoff-memory``). With ``SIGNOFF_TOP_MIN_GIB=100`` on this machine it
+In this run, ``make signoff`` checked before the top's run that memory and
+swap together came to at least ``SIGNOFF_TOP_MIN_GIB`` (72 GiB) and stopped
+otherwise (``make signoff-memory``); runs/memory-r03.rst gives the guard as
+it is now, first of all and adding the swap itself. With ``SIGNOFF_TOP_MIN_GIB=100`` on this machine it
 stopped as it must::
 
   signoff-memory: 79.2 GiB of memory and swap, the top needs 100

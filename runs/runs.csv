@@ -55,3 +55,4 @@ eco-r02,20f8d5c,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"top's main run with the
 eco-r03,d890549,partition,routing,24.9,0.0,8.2,0,0,65239,9964.3,"partition of release 1.2 (release 1.1's, frozen judged and passed) with its SRAMs active on the shift workload (2.45 mW added to each); make signoff-partition SIGNOFF_SHIFT_FULL=1 at 29e2055 in the project's build: SIGNOFF PASS 29 checks, shift variant in full SIGNOFF PASS 29 checks, 31.663 mW shift (was 12.063)"
 eco-r03,d890549,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"release 1.2's patch with two mends (memory test only while ing_ready is low, ring hold register on apply_edge alone): 14 spares, 32 nets; tries -126.6 ps (!accept), +0.4 ps, met; SIGNOFF PASS 30 checks (92.6 min, 38.6 GiB) and shift variant in full SIGNOFF PASS 30 checks (84.0 min, 45.9 GiB, 0.2 GiB swap), frozen judged and passed; own checks of make signoff and handoff pass"
 drop-r03,d890549,both,power,,,,,,,,"shift workload with every SRAM active: top 153.7 mW (was 59.0), drop 1.110% VDD / 1.080% VSS; partition 0.053% / 0.052%; both levels at 1.25 times the power 1.45% / 1.42% shift, 2.67% / 2.60% functional; limit 3%; estimates (typical-only SRAM views)"
+memory-r03,8a8762c,top,routing,2.5,0.0,4.2,,0,45528,6550.3,"one make signoff call in a clean clone on a machine of 47.2 GiB without swap: the guard added 25 GiB of swap; partition SIGNOFF PASS 29 checks (34.2 min), top SIGNOFF PASS 30 checks (119.4 min; 46.8 GiB memory and 2.9 GiB swap at the peak, with the mutant check's two synthesis passes side by side); shift variants power and drop only, pass; own checks pass; exit 0 in 207 min; recorded figures unchanged"

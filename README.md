@@ -46,8 +46,21 @@ project's own checks of `make signoff` passed on the same layouts with their
 bad inputs: the scan toggle rate, the routed check, flat timing, the memory
 test of all 42 SRAMs and the shift simulation of all 40 chains on the final
 netlists, the spare-cell lists, the start's checksums and the changed masks.
-`make handoff handoff-bad` passed too. CI passed on commit 90026e7, which
-first ran release 1.2's steps, in 75 minutes (4,524 s).
+`make handoff handoff-bad` passed too.
+
+Run memory-r03 then made one whole `make signoff` call in a clean clone of
+commit 8a8762c, on a machine of 47.2 GiB without swap, without the release
+bars (so the shift variants judged power and drop alone). Its memory guard
+added 25 GiB of swap first, and the call ended with exit 0 after 207
+minutes:
+
+    SIGNOFF PASS ecr_partition: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ecr_router: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both shift variants' power and drop passed, every own check of the call
+passed with its bad inputs, and every figure that the runs wrote equalled
+runs/signoff.csv (runs/memory-r03.rst). CI passed on commit 7705233 in 57
+minutes (3,426 s).
 
 ### Release 1.2
 
@@ -235,9 +248,9 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
 ### What is open
 
 - Release 1.2 is not declared. Every check of `make signoff` passed on its
-  layouts (eco-r03), but no release run (`SIGNOFF_RELEASE=--release`, in a
-  clean clone of one commit) has been made of them, and CI has not run on
-  commit d890549 or later.
+  layouts (eco-r03, and memory-r03 as one call in a clean clone), but no
+  release run (`SIGNOFF_RELEASE=--release`, in a clean clone of one commit,
+  with both shift variants in full) has been made of them.
 - The memory-test boundary run sees the start of the test only through
   `ing_ready` and the march's length, and the ring's unit bench is zero-delay,
   so it checks the hold register's load rule, not a reset that reaches the
@@ -261,13 +274,17 @@ for a score-bank SRAM, 2 mW for a top SRAM when active, 0.2 mW when idle).
   apply and before edge 3 of the interface's APPLY_BUSY table can make the
   core take the words again after the release, one-shot bits included, as in
   earlier releases; this follows from the RTL and is not simulated.
-- The top's sign-off run needs more memory than the machine's 47.2 GiB when
-  the mutant check's two synthesis passes (16.7 and 17.0 GB) meet beside the
-  command's own process (14.7 GB). The sign-off machine has a 32 GiB swap file
-  for that case, and `make signoff` stops before the top's run when memory and
-  swap come to less than 72 GiB (runs/memory-r02.rst).
-- CI took 75 minutes (4,524 s) on commit 90026e7, with release 1.2's steps,
-  inside its limit of 180 but above the 30 aimed at. The mutants of the fix
+- The top's sign-off run at 4 threads needs more memory than a machine of
+  47.2 GiB has when the mutant check's two synthesis passes (16.7 and 17.0 GB)
+  meet beside the command's own process (14.7 GB) (runs/memory-r02.rst). So
+  `make signoff` first of all brings memory and swap to 72 GiB, adding a swap
+  file of the missing size, which needs root and room on the disk, and stops
+  before any run where it can't (runs/memory-r03.rst). The swap file stays in
+  use after the run. A run at 1 thread, which would keep the two passes apart
+  without swap, has not been tried.
+- CI took 57 minutes (3,426 s) on commit 7705233 and 75 minutes (4,524 s)
+  on commit 90026e7, with release 1.2's steps, inside its limit of 180 but
+  above the 30 aimed at. The mutants of the fix
   (27 minutes) run outside CI.
 - The partition's SRAM clocks come 41 to 49 ps after the registers that write
   them at SS (route report of part-r05; 45 to 54 ps in part-r04), where the
@@ -295,7 +312,10 @@ The test command is:
 
 It runs the unit benches and the testbench of release 1.1's sources and of
 release 1.2's patched copy, sign-off's function checks (lock, design, bench,
-coverage and mutants) on release 1.2's top and on the partition, the layout
+coverage and mutants) on release 1.2's top and on the partition, the
+netlist summary of each synthesis step and the memory guard of the top's
+sign-off on bad inputs that must stop them
+(`make netlist-summary-bad signoff-memory-bad`), the layout
 of both levels through placement, the clock tree, routing and the final
 stage, the route reports, the start's checksums (`make eco-start`, with its
 bad inputs), the patch of the routed top and its GDS (`make eco-final`), the
@@ -314,7 +334,8 @@ rtl checks on the patched top (`make eco-signoff-equiv`). Each step's log is
 in `build/ci/`. CI ran `.ci/run` on a clean checkout of commit e21c459, the
 release 1.1 commit, and passed all 20 steps in 51 minutes (3,042 s), and on
 commit 4864893 in 59 minutes (3,567 s). With release 1.2's steps it passed
-on commit 90026e7 in 75 minutes (4,524 s).
+on commit 90026e7 in 75 minutes (4,524 s) and on commit 7705233 in 57 minutes
+(3,426 s).
 
 The whole sign-off is
 
@@ -334,14 +355,22 @@ lists and the spares used (`make spare-list eco-spare-check`), the start's
 checksums and the changed masks, each with its bad inputs. The partition's
 sign-off runs at 8 threads and the top's at 4 (`SIGNOFF_PART_CORES`,
 `SIGNOFF_TOP_CORES`), one run at a time with nothing else beside them. Before
-the top's run, `make signoff-memory` checks that memory and swap come to at
-least 72 GiB (`SIGNOFF_TOP_MIN_GIB`, runs/memory-r02.rst).
+any sign-off run, `make signoff-memory` sees that memory and swap come to at
+least 72 GiB (`SIGNOFF_TOP_MIN_GIB`, runs/memory-r02.rst). Where they come to
+less, it adds a swap file of the missing size at `SIGNOFF_SWAP_FILE`
+(`/var/tmp/ecr_router_signoff.swap`, taken again after a restart), which
+needs root and that size plus 20 GiB free on its disk
+(`SIGNOFF_SWAP_RESERVE_GIB`), and it stops at once where swap may not be
+added (`SIGNOFF_ADD_SWAP=0`) or can't be (runs/memory-r03.rst). Remove the
+file after the run with `swapoff FILE && rm FILE`.
 `make signoff SIGNOFF_RELEASE=--release` applies the release bars to both
 levels' main runs, which compare every figure with runs/signoff.csv, stops at
 once unless the lock comparison passed, and runs the shift workload in full;
 without it, each run writes its figures there (`--record`). In release-r02
 the whole target took 4 hours 6 minutes, 11 minutes of it for both layouts; in
-release-r03 both layouts and the patch took 13 minutes. In eco-r03 the
+release-r03 both layouts and the patch took 13 minutes. In memory-r03,
+without the release bars, the whole target took 3 hours 27 minutes, the
+top's run 119 minutes of it. In eco-r03 the
 partition's two runs took about 30 minutes each at 8 threads, and the top's
 93 and 84 minutes at 4 threads, with a machine peak of 45.9 GiB and 0.2 GiB
 of swap.
